@@ -1,0 +1,549 @@
+Interface
+=========
+
+Zizania-L2P answers logical-to-physical map requests for one FTL core
+cluster. You send it a request on the 128-bit request port, and it returns
+exactly one 64-bit response with the same tag. It keeps recent map changes
+(deltas) in an on-chip journal and merges them into the map in DRAM over its
+AXI4 master. A 32-bit register slave on AXI4-Lite at half the core clock
+holds the settings, status and event counters.
+
+Everything on this page can be observed at the ports of ``l2p_top``. The
+internal partitions are described in :doc:`microarchitecture`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 900 MHz (1.111 ns). Every port except ``csr_*`` is
+       sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, synchronous, active low.
+   * - ``csr_rst_n``
+     - in
+     - CSR reset, synchronous to ``csr_clk``, active low.
+   * - ``csr_phase``
+     - out
+     - High in the core cycle that ends with a rising edge of ``csr_clk``.
+
+``csr_clk`` is not a port. It is ``clk`` divided by two inside the block, and
+its rising edges fall on every second rising edge of ``clk``. The register
+master must sample and drive the ``csr_*`` ports on the ``clk`` edges at the
+end of the cycles in which ``csr_phase`` is high. In every other ``clk`` edge
+the ``csr_*`` inputs are ignored and the outputs hold their value.
+``csr_rst_n`` must be held for at least two core cycles.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` low, ``csr_rst_n`` high
+     - Every request in flight is dropped without a response. The journal is
+       cleared: after ``rst_n`` rises every bank writes zero to all of its
+       rows, which takes 64 cycles, and ``req_ready`` stays low until all
+       banks are done (``STATUS.init_busy``). The event counters and the
+       core status bits are cleared. The DRAM port keeps running: an open
+       write burst is finished with every ``dram_wstrb`` bit low, every
+       outstanding read and write response is taken, and new DRAM requests
+       wait until nothing is outstanding. ``csr_clk``, ``csr_phase``, the
+       pass-through bus and the register slave keep running. Register
+       settings keep their values.
+   * - ``csr_rst_n`` low, ``rst_n`` high
+     - The registers return to their reset values, and the AXI4-Lite
+       channels accept nothing (every ``csr_*ready`` and ``csr_*valid``
+       output low). A register access in flight is dropped. Requests,
+       merges and the counters go on, with the settings at their reset
+       values from the next cycle.
+   * - both low
+     - Both of the above. The clock divider and ``csr_phase`` are reset only
+       in this case, and the DRAM transaction tracker too.
+
+A request can be accepted in the first cycle in which ``req_ready`` is high
+after a core reset. A register access can be accepted on the first
+``csr_clk`` edge after ``csr_rst_n`` rises.
+
+Request port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``req_valid``
+     - in
+     - A request is offered.
+   * - ``req_ready``
+     - out
+     - The block can accept a request. It does not depend on ``req_valid``
+       or ``req_data``.
+   * - ``req_data[127:0]``
+     - in
+     - The request word.
+
+A request is accepted on a rising edge of ``clk`` at which both
+``req_valid`` and ``req_ready`` are high. ``req_ready`` is high only when a
+response slot and a miss-table entry are free, no request is held by rule 2
+below, the journal is not being cleared, and no bank has stopped its
+requests.
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 2:0
+     - ``op``
+     - 1 lookup, 2 update, 3 relocation. Any other value is answered with
+       ``error``.
+   * - 7:3
+     - reserved
+     - Ignored.
+   * - 15:8
+     - ``tag``
+     - Returned in the response.
+   * - 31:16
+     - reserved
+     - Ignored.
+   * - 63:32
+     - ``lba``
+     - Logical block address of a 4 KiB block.
+   * - 95:64
+     - ``ppa``
+     - New physical page address (update and relocation).
+   * - 127:96
+     - ``old_ppa``
+     - Expected current physical page address (relocation).
+
+Response port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rsp_valid``
+     - out
+     - A response is offered. It stays high, with ``rsp_data`` unchanged,
+       until it is taken.
+   * - ``rsp_ready``
+     - in
+     - The host takes the response.
+   * - ``rsp_data[63:0]``
+     - out
+     - The response word.
+
+.. list-table:: Response word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 2:0
+     - ``status``
+     - 1 ``hit``, 2 ``map``, 3 ``done``, 4 ``applied``, 5 ``rejected``,
+       6 ``killed``, 7 ``error``. The value 0 is never sent.
+   * - 7:3
+     - zero
+     -
+   * - 15:8
+     - ``tag``
+     - The request's tag.
+   * - 31:16
+     - zero
+     -
+   * - 63:32
+     - ``ppa``
+     - ``hit`` and ``map``: the current PPA. ``applied``: the new PPA.
+       ``rejected``: the current PPA that failed the compare. Otherwise 0.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Result
+     - Status
+   * - lookup
+     - The newest delta of the LBA, else the PPA read from the DRAM map.
+     - ``hit`` or ``map``
+   * - update
+     - The LBA is mapped to ``ppa``.
+     - ``done``
+   * - relocation
+     - If the current PPA (newest delta, else DRAM) equals ``old_ppa``, the
+       LBA is mapped to ``ppa``. Otherwise nothing changes.
+     - ``applied``, ``rejected`` or ``killed``
+
+The status is ``error`` for an unknown operation, for a DRAM read that
+returns an error response, and when an uncorrectable journal entry could be
+the newest delta of the LBA. That is the case when the entry lies in a newer
+row of the LBA's bucket than the newest match, or anywhere in the bucket
+when nothing matches. A relocation answered with ``error`` changes nothing.
+An update is never refused.
+
+A lookup that hits returns ten clock edges after it was accepted, counting
+the edge that takes the response with ``rsp_ready`` high, in every bank
+(``hit_latency_cycles``). With lookups that hit and LBAs spread over the four
+banks the port accepts one request per cycle. An update or relocation
+occupies its bank for two SRAM slots.
+
+Response order
+~~~~~~~~~~~~~~
+
+Responses that were decided in the journal (``hit``, ``done``, ``applied``,
+``rejected``, and ``error`` for an unknown operation or an uncorrectable
+entry) leave in acceptance order. A response that waited for DRAM (``map``,
+``applied``, ``rejected``, ``killed`` or ``error`` after a DRAM read) can
+leave before responses of requests accepted earlier or later. The tag
+identifies it. The block holds up to 32 requests between acceptance and
+response, and up to 16 lookups and relocations.
+
+Requests that meet
+------------------
+
+The journal is split into four banks by ``lba[1:0]``. A bank is split into
+64 buckets by ``lba[7:2] ^ lba[15:10]``. The table gives the outcome
+wherever two requests or a request and a merge meet on one resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests on one LBA, both decided in the journal
+     - Executed in acceptance order. A lookup returns the PPA of the last
+       update or applied relocation accepted before it.
+   * - Requests on one bucket, different LBAs
+     - Executed in acceptance order. A request waits in its bank while an
+       earlier insert or retire of its bucket is in flight.
+   * - Requests on different buckets or banks
+     - The order of execution is free. Responses still leave in acceptance
+       order unless they waited for DRAM.
+   * - Lookup or relocation of an LBA with a relocation waiting for DRAM
+     - The later request is held at the request port (``req_ready`` low)
+       until the relocation is decided. It then sees the relocation's
+       result.
+   * - Update of an LBA with an earlier relocation that misses the journal
+     - The relocation is answered ``killed`` and inserts nothing, unless its
+       insert was already sent to its bank. In that case it is ``applied``
+       and the update, which follows it into the bank, wins. Either way the
+       update's PPA is the final mapping.
+   * - Update of an LBA with an earlier relocation that the journal decides
+     - The relocation keeps its result, and the update follows it.
+   * - Lookup that misses while a merge writes the same map page
+     - The lookup's DRAM read is ordered with the page write, so it returns
+       either the value before the merge or a value written by a delta
+       accepted before the lookup, never a later one.
+   * - Deltas of one LBA in several rows
+     - A merge applies them oldest first, so DRAM receives the newest.
+   * - Two buckets with entries in one map page
+     - Their merges read and write the page one after the other.
+   * - Full response queue or miss table
+     - ``req_ready`` is low. No response is dropped.
+   * - ``rsp_ready`` low
+     - Responses wait. When the queue is full, ``req_ready`` falls.
+   * - Bucket with no empty row
+     - One insert per bank is parked and answered ``done``. Requests on
+       other buckets go on. A request on the parked bucket, or a second
+       insert that finds its bucket full, stops the bank's requests until a
+       merge frees a row. The request port stops too as soon as a request
+       for that bank finds its queue full.
+
+Journal and merges
+------------------
+
+Each bank holds ``RUNS`` rows for every bucket (``RUNS`` is 4 in this
+design, from the ``ID`` register), each with four entries, so a bank holds
+up to 1,024 deltas. Every bucket has its own active row, and a full active
+row is sealed. When a bucket has ``FULL_THRESHOLD`` sealed rows in any bank,
+the merger reads that bucket's sealed rows from all four banks, patches every
+affected 4 KiB map page in DRAM (the page of LBA ``l`` holds the PPAs of
+LBAs ``l & ~0x3FF`` to ``l | 0x3FF``), and then clears the rows. A DRAM
+page holds the PPA of LBA ``l`` at byte address ``MAP_BASE + 4 * l``, little
+endian.
+
+A flush (``CTRL.flush``) seals every non-empty active row and merges every
+bucket. It also covers every update accepted before the register write that
+started it, including a parked or stopped insert. ``STATUS.flush_busy`` stays
+high until all of them are in DRAM with an OKAY write response. Updates
+accepted after the write may or may not be included.
+
+A single-bit error in an entry is corrected and counted, and the entry is
+rewritten with fresh check bits when its row is next written. An
+uncorrectable entry is never matched. It is written back exactly as read when
+its row is rewritten, and a merge drops it and logs its location in
+``ECC_DROP_LOG`` and ``STATUS.ecc_drop``.
+
+A page read that returns an error response is not written back. It is
+retried up to ``RETRY_LIMIT`` times. After that the merger stops with
+``STATUS.merge_fault`` and ``FAULT_LOG``, leaves the bucket in the journal,
+and starts no further merge until the core is reset. A write that returns an
+error response is treated in the same way: the bucket is not retired, and
+the page is read and written again. Lookups and relocations that miss still
+read DRAM while the merger is stopped.
+
+DRAM port
+---------
+
+The DRAM port is an AXI4 master with a 256-bit data bus and a 40-bit
+address, on ``clk``. Only the signals in the table are present. Tie
+``AxLOCK``, ``AxCACHE``, ``AxPROT`` and ``AxQOS`` at the slave to their
+defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ID
+     - Length
+     - Address
+   * - miss read (one PPA)
+     - ``{0, entry}``, entry 0 to 15
+     - 1 beat
+     - ``MAP_BASE + 4 * lba``, rounded down to 32 bytes
+   * - page read
+     - ``{1, 000, buffer}``
+     - 16 beats, 8 bursts a page
+     - page address plus 512 bytes per burst
+   * - page write
+     - ``{1, 000, buffer}``
+     - 16 beats, 8 bursts a page, every strobe high
+     - as page read
+
+Every burst has ``AxSIZE`` 5 (32 bytes) and ``AxBURST`` INCR. Up to 16 miss
+reads and two pages can be outstanding. Read data of different IDs may
+return in any order. A page write is not started while a miss read of the
+same page is outstanding, and a page read is not started while a write of
+the same page waits for its response. The block always accepts write responses and
+miss read data. Page read data is taken at one beat every two cycles at
+most, because a staging buffer takes 128 bits a cycle, so ``dram_rready``
+can be low in every second cycle while page data arrives. Page write data
+is likewise offered at one beat every two cycles.
+
+Register slave
+--------------
+
+The AXI4-Lite slave has 12 address bits and 32 data bits, on ``csr_clk``.
+Byte strobes are honoured. Every access is answered OKAY. Reads of
+unmapped addresses return 0, and writes to them or to read-only fields
+are ignored. A register is read-write (RW), read-only (RO), or
+write-one-to-clear (W1C); a field marked W1P reads 0 and acts when a 1
+is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - 31:16, 3:0
+     - RO
+     - 0x4C32, ``RUNS``
+     - Identification and the number of runs per bank.
+   * - 0x004
+     - ``CTRL``
+     - 0 ``flush``, 1 ``counter_clear``, 2 ``merge_pause``
+     - W1P, W1P, RW
+     - 0
+     - ``flush`` starts a flush (ignored while one runs).
+       ``counter_clear`` clears every event counter. ``merge_pause`` stops
+       the merger from starting another bucket.
+   * - 0x008
+     - ``STATUS``
+     - 0 ``flush_busy``, 1 ``merge_busy``, 2 ``init_busy``, 8 ``merge_fault``,
+       9 ``ecc_drop``, 10 ``dram_error``, 16 ``inject_armed``
+     - RO, RO, RO, W1C, W1C, W1C, RO
+     - 0
+     - ``dram_error`` is set by any DRAM error response. The W1C bits are
+       also cleared by a core reset.
+   * - 0x00C
+     - ``FULL_THRESHOLD``
+     - 2:0
+     - RW
+     - 2
+     - Sealed rows that make a bucket full. A write outside 1 to
+       ``RUNS`` - 1 is clamped into that range.
+   * - 0x010
+     - ``RETRY_LIMIT``
+     - 3:0
+     - RW
+     - 3
+     - Retries of a failed page read or write before the merger stops.
+   * - 0x014
+     - ``MAP_BASE_LO``
+     - 31:12
+     - RW
+     - 0
+     - Bits 31:12 of the DRAM map's base address (4 KiB aligned).
+   * - 0x018
+     - ``MAP_BASE_HI``
+     - 7:0
+     - RW
+     - 0
+     - Bits 39:32 of the base address.
+   * - 0x01C
+     - ``ECC_INJECT``
+     - 5:0 ``bit0``, 13:8 ``bit1``, 16 ``flip0``, 17 ``flip1``, 21:20 ``bank``
+     - RW
+     - 0
+     - A write with ``flip0`` or ``flip1`` set arms an injection. The next
+       entry that bank ``bank`` writes by an insert is stored with bit
+       ``bit0`` and/or ``bit1`` of its 64-bit codeword inverted.
+       ``STATUS.inject_armed`` is high until that write.
+   * - 0x020
+     - ``ECC_DROP_LOG``
+     - 1:0 bank, 7:2 bucket, 10:8 run, 13:12 slot, 31 valid
+     - RO
+     - 0
+     - Location of the last entry dropped by a merge.
+   * - 0x024
+     - ``FAULT_LOG``
+     - 21:0
+     - RO
+     - 0
+     - Page number (``lba[31:10]``) at which the merger stopped.
+   * - 0x040
+     - ``CNT_LOOKUP``
+     - 31:0
+     - RO
+     - 0
+     - Lookups accepted.
+   * - 0x044
+     - ``CNT_HIT``
+     - 31:0
+     - RO
+     - 0
+     - ``hit`` responses.
+   * - 0x048
+     - ``CNT_MAP``
+     - 31:0
+     - RO
+     - 0
+     - ``map`` responses.
+   * - 0x04C
+     - ``CNT_UPDATE``
+     - 31:0
+     - RO
+     - 0
+     - Updates accepted.
+   * - 0x050
+     - ``CNT_RELOCATION``
+     - 31:0
+     - RO
+     - 0
+     - Relocations accepted.
+   * - 0x054
+     - ``CNT_APPLIED``
+     - 31:0
+     - RO
+     - 0
+     - ``applied`` responses.
+   * - 0x058
+     - ``CNT_REJECTED``
+     - 31:0
+     - RO
+     - 0
+     - ``rejected`` responses.
+   * - 0x05C
+     - ``CNT_KILLED``
+     - 31:0
+     - RO
+     - 0
+     - ``killed`` responses.
+   * - 0x060
+     - ``CNT_ERROR``
+     - 31:0
+     - RO
+     - 0
+     - ``error`` responses.
+   * - 0x064
+     - ``CNT_ECC_CORRECTED``
+     - 31:0
+     - RO
+     - 0
+     - Entries corrected, counted once for every bank read that corrects
+       one.
+   * - 0x068
+     - ``CNT_ECC_DROPPED``
+     - 31:0
+     - RO
+     - 0
+     - Uncorrectable entries dropped by merges.
+   * - 0x06C
+     - ``CNT_MERGED``
+     - 31:0
+     - RO
+     - 0
+     - Buckets retired by merges.
+   * - 0x070
+     - ``CNT_PAGE_WRITE``
+     - 31:0
+     - RO
+     - 0
+     - Map pages written with an OKAY response.
+   * - 0x074
+     - ``CNT_PARK``
+     - 31:0
+     - RO
+     - 0
+     - Inserts parked because their bucket had no empty row.
+
+The counters run on ``clk`` and count every event, wrap at 2^32, and are
+cleared by a core reset or by ``CTRL.counter_clear``. A counter read returns
+the count of the core cycle that ends one ``clk`` period before the
+``csr_clk`` edge that takes the read address.
+
+Pass-through bus
+----------------
+
+``pt_in_data[511:0]`` and ``pt_in_valid`` appear on ``pt_out_data`` and
+``pt_out_valid`` exactly two ``clk`` edges later. The two register stages
+have no reset and no back-pressure, and neither reset interrupts them.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. Every register shifts on ``clk``.
+   * - ``test_mode``
+     - in
+     - High in test. Every clock gate then passes every edge while
+       ``scan_en`` is high.
+   * - ``scan_in[55:0]``, ``scan_out[55:0]``
+     - in, out
+     - One bit for each chain. Bits 11:0 are the top's own chains, bits
+       12 + 8 k to 19 + 8 k those of bank k, and bits 55:44 the merger's.
+
+In functional use, tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
+Shift runs at up to 100 MHz.

@@ -1,0 +1,296 @@
+Microarchitecture
+=================
+
+The top ``l2p_top`` holds the front end, the crossbar, the register block,
+the clock unit and the pass-through bus. Four copies of the bank partition
+``l2p_bank`` (``u_bank0`` to ``u_bank3``) hold the journal, and the merger
+partition ``l2p_merger`` (``u_merger``) owns the DRAM port. Every partition
+port is registered inside its partition, so the top's wires get most of a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Contents
+   * - ``l2p_top``
+     - top
+     - front end (request decode, miss table of 16, reorder buffer of 32),
+       crossbar with a return buffer for each bank, register block and event
+       counters, clock unit, pass-through bus
+   * - ``l2p_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - request pipeline, ordering check, ECC decode, match select, insert,
+       run control for each bucket, parked insert, merge read and retire
+   * - ``l2p_merger``
+     - ``u_merger``
+     - row intake and ECC decode, entry buffer, page control, two staging
+       buffers, AXI4 master shared with the miss reads, transaction tracker
+   * - ``ram_64x256``
+     - ``RUNS`` in each bank
+     - wrapper of ``fakeram7_64x256``
+   * - ``ram_256x128``
+     - 2 in the merger
+     - wrapper of ``fakeram_256x128``
+   * - ``clock_gate``
+     - clock unit and elsewhere
+     - wrapper of ``ICGx1_ASAP7_75t_R``
+   * - ``ecc_encode``, ``ecc_decode``
+     - banks and merger
+     - (64,57) SEC-DED code
+
+Entry format
+------------
+
+An entry is a 64-bit codeword. Its 57 data bits are ``{valid, tag[23:0],
+ppa[31:0]}`` with ``ppa`` in bits 31:0, ``tag`` in bits 55:32 and ``valid``
+in bit 56. ``ecc_encode`` places the data bits and seven check bits so that
+the all-zero codeword decodes as the all-zero data word with no error (an
+empty entry). Entry ``s`` of a row occupies row bits ``64 s + 63`` to
+``64 s``. A row keeps its valid entries first, sorted by ascending tag, and
+its empty entries last. An uncorrectable entry keeps its slot when the row is
+rewritten, and the other entries are sorted around it.
+
+For a request LBA ``l``, the bank is ``l[1:0]``, the bucket
+``l[7:2] ^ l[15:10]`` and the tag ``l[31:8]``. The merger rebuilds the LBA
+from the bank, the bucket and the tag as
+``{tag, bucket ^ tag[7:2], bank}``.
+
+Run control
+-----------
+
+For each bucket a bank keeps ``oldest`` (the oldest row in use, a run
+index) and ``sealed`` (the number of sealed rows, 0 to ``RUNS``). The active
+row is in run ``(oldest + sealed) mod RUNS`` while ``sealed < RUNS``. Rows
+outside ``oldest`` to the active row are all zero. An insert into a full
+active row seals it (``sealed + 1``) and goes into the next run's row, which
+is empty. When ``sealed`` reaches ``RUNS`` there is no active row, and the
+insert is parked. A bucket is full when ``sealed >= FULL_THRESHOLD``.
+
+Hit pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Stage
+   * - 0
+     - top, west
+     - request accepted into the input register
+   * - 1
+     - top, west
+     - decode, miss-table check and slot, bank select
+   * - 2
+     - top, centre
+     - crossbar register
+   * - 3
+     - bank
+     - bank input register (``xb_req_*`` sampled)
+   * - 4
+     - bank
+     - ordering check and SRAM read of all runs
+   * - 5
+     - bank
+     - SRAM data corrected and registered
+   * - 6
+     - bank
+     - tag compare and newest-match select
+   * - 7
+     - bank
+     - response register (``xb_rsp_*`` driven)
+   * - 8
+     - top, centre
+     - crossbar return register
+   * - 9
+     - top, west
+     - response queue, ``rsp_valid`` at the port
+   * - 10
+     - top, west
+     - response taken
+
+An insert (update, applied relocation, relocation insert from DRAM) reads at
+edge 4 and writes its target run at edge 8. A bank executes one SRAM access
+per cycle: a read of all runs, or a write of one row. Merge reads and retire
+writes take the SRAM slot ahead of requests.
+
+Bank ports
+----------
+
+Every input is registered at the bank's edge and every output comes from a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``xb_req_valid``
+     - in
+     - A request for this bank. Sent only when the crossbar holds a credit.
+   * - ``xb_req_op[2:0]``
+     - in
+     - 0 lookup, 1 update, 2 relocation, 3 insert (a relocation that DRAM
+       decided to apply, with no response), 4 flush fence (no response).
+   * - ``xb_req_slot[4:0]``
+     - in
+     - Response slot, returned with the response.
+   * - ``xb_req_lba[31:2]``
+     - in
+     - LBA without the bank bits.
+   * - ``xb_req_ppa[31:0]``, ``xb_req_old_ppa[31:0]``
+     - in
+     - New PPA and expected PPA.
+   * - ``xb_req_credit``
+     - out
+     - One pulse for each entry freed in the bank's input queue of eight.
+       The crossbar starts with eight credits after a core reset.
+   * - ``xb_req_open``
+     - out
+     - Low from reset until the bank has cleared its SRAM rows.
+   * - ``xb_rsp_valid``
+     - out
+     - A response. The crossbar always takes it.
+   * - ``xb_rsp_slot[4:0]``
+     - out
+     - The request's slot.
+   * - ``xb_rsp_status[2:0]``
+     - out
+     - 0 hit, 1 miss (no delta, no uncorrectable entry in the way: the front
+       end reads DRAM), 2 done, 3 applied, 4 rejected, 5 error.
+   * - ``xb_rsp_ppa[31:0]``
+     - out
+     - PPA for hit, applied and rejected.
+   * - ``mg_full_valid``, ``mg_full_bucket[5:0]``
+     - out
+     - A bucket that needs a merge: full, or sealed by a flush. Held while
+       that is true; the bank may offer its full buckets in any order.
+   * - ``mg_read_valid``, ``mg_read_bucket[5:0]``
+     - in
+     - One pulse asks for the sealed rows of a bucket that this bank holds
+       at that moment.
+   * - ``mg_row_valid``, ``mg_row_last``, ``mg_row_empty``, ``mg_row_run[2:0]``, ``mg_row_data[255:0]``
+     - out
+     - The answer: the sealed rows, oldest first, one per cycle, as stored
+       (not corrected), with their run index. The last has ``mg_row_last``.
+       With no sealed row the answer is one beat with ``mg_row_last`` and
+       ``mg_row_empty`` high. The merger always takes a beat.
+   * - ``mg_retire_valid``, ``mg_retire_bucket[5:0]``, ``mg_retire_count[2:0]``
+     - in
+     - Clears the ``count`` oldest rows of the bucket (writes them to zero)
+       and moves ``oldest`` past them. ``count`` is the number of rows the
+       merger read; rows sealed since then stay. A count of 0 does nothing.
+   * - ``cfg_full_threshold[2:0]``
+     - in
+     - Already clamped to 1 to ``RUNS`` - 1.
+   * - ``cfg_inject_valid``, ``cfg_inject_flip[1:0]``, ``cfg_inject_bit0[5:0]``, ``cfg_inject_bit1[5:0]``
+     - in
+     - One pulse arms an injection for the next entry that an insert
+       writes. ``flip[0]`` inverts codeword bit ``bit0``, ``flip[1]`` bit
+       ``bit1``.
+   * - ``evt_inject_done``
+     - out
+     - One pulse when the armed injection was written.
+   * - ``evt_ecc_corrected[4:0]``
+     - out
+     - Number of entries corrected by this cycle's read.
+   * - ``evt_park``
+     - out
+     - One pulse when an insert is parked.
+   * - ``evt_flush_done``
+     - out
+     - One pulse when a flush fence has passed and every bucket that it
+       sealed, and every insert that was parked or stopped ahead of it, has
+       been merged and retired.
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - Scan. The chains are stitched after synthesis. In the RTL
+       ``scan_out`` is tied low.
+
+A flush fence seals every non-empty active row of the bank once every
+earlier request has passed its write stage. A parked insert that is written
+later into a bucket that the fence marked is sealed again after it is
+written, and the bucket is merged again.
+
+Merger ports
+------------
+
+``bankN_*`` connect to ``mg_*`` of bank N with the same meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``tracker_rst_n``
+     - in
+     - Reset of the DRAM transaction tracker and skid buffers, low only
+       while both resets are low. ``rst_n`` resets everything else.
+   * - ``miss_req_valid``, ``miss_req_id[3:0]``, ``miss_req_lba[31:0]``
+     - in
+     - A miss read for miss-table entry ``id``. No back-pressure: the
+       merger queues up to 16, one for each entry.
+   * - ``miss_rsp_valid``, ``miss_rsp_id[3:0]``, ``miss_rsp_ppa[31:0]``, ``miss_rsp_error``
+     - out
+     - Its answer. The front end always takes it.
+   * - ``dram_*``
+     - 
+     - The AXI4 master of :doc:`interface`.
+   * - ``cfg_map_base[39:12]``, ``cfg_retry_limit[3:0]``, ``cfg_merge_pause``
+     - in
+     - Settings.
+   * - ``evt_busy``
+     - out
+     - A bucket merge is in progress.
+   * - ``evt_bucket_merged``, ``evt_page_written``, ``evt_dram_error``
+     - out
+     - Pulses: a bucket was retired in all banks, a page write got OKAY, a
+       DRAM response carried an error.
+   * - ``evt_entry_dropped``, ``evt_drop_location[13:0]``
+     - out
+     - Pulse for each uncorrectable entry dropped, with
+       ``{slot[1:0], 1'b0, run[2:0], bucket[5:0], bank[1:0]}`` in the
+       layout of ``ECC_DROP_LOG``.
+   * - ``evt_fault``, ``evt_fault_page[21:0]``
+     - out
+     - Level: the merger has stopped on a page that failed
+       ``RETRY_LIMIT`` + 1 times.
+   * - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, in, in, out
+     - Scan.
+
+Ordering inside the merger
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger takes one bucket at a time. It reads the bucket's rows from all
+four banks, drops empty and uncorrectable entries, and keeps the others in
+arrival order for each bank, which is oldest first. It then takes the page
+of the first unfinished entry, reads it into a free staging buffer, patches
+every entry of that page in order, and writes the page back. While one
+buffer drains, the other fills. A page write is not issued while a miss read
+of the same page is queued or outstanding. A page read is not issued while a
+write of the same page waits for its response. When every page of the
+bucket has an OKAY write response, the merger retires the rows it read in
+every bank.
+
+Front end
+---------
+
+The miss table has 16 entries. Every lookup and relocation takes one at
+acceptance and frees it when its bank answers anything but ``miss``. After a
+``miss`` the entry issues a miss read. A lookup then answers ``map`` (or
+``error``). A relocation compares the DRAM PPA with ``old_ppa``: on a match
+it sends an insert (op 3) to its bank through the crossbar and answers
+``applied``. Otherwise it answers ``rejected`` (or ``error``). An update
+marks every relocation entry of the same LBA killed, up to the cycle in which
+that relocation's insert enters the crossbar. The insert and a later update
+of the same LBA compete for the same crossbar stage, so whichever enters
+first also reaches the bank first. A killed relocation answers ``killed``
+when its bank reports ``miss`` or when its DRAM read returns.
+
+A lookup or relocation whose LBA matches a relocation in the miss table is
+held in the decode stage until that entry is freed.
