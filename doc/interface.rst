@@ -271,9 +271,10 @@ wherever two requests or a request and a merge meet on one resource.
 Journal and merges
 ------------------
 
-Each bank holds ``RUNS`` rows for every bucket (``RUNS`` is 4 in this
-design, from the ``ID`` register), each with four entries, so a bank holds
-up to 1,024 deltas. Every bucket has its own active row, and a full active
+Each bank holds ``RUNS`` rows for every bucket, each with four entries,
+so a bank holds up to ``RUNS`` x 256 deltas. ``RUNS`` is set at the first
+synthesis from the bank's cell count and can be read from the ``ID``
+register. Every bucket has its own active row, and a full active
 row is sealed. When a bucket has ``FULL_THRESHOLD`` sealed rows in any bank,
 the merger reads that bucket's sealed rows from all four banks, patches every
 affected 4 KiB map page in DRAM (the page of LBA ``l`` holds the PPAs of
@@ -285,7 +286,9 @@ A flush (``CTRL.flush``) seals every non-empty active row and merges every
 bucket. It also covers every update accepted before the register write that
 started it, including a parked or stopped insert. ``STATUS.flush_busy`` stays
 high until all of them are in DRAM with an OKAY write response. Updates
-accepted after the write may or may not be included.
+accepted after the write may or may not be included. A flush waits while
+``CTRL.merge_pause`` is set, and after a merge fault it does not end until
+a core reset.
 
 A single-bit error in an entry is corrected and counted, and the entry is
 rewritten with fresh check bits when its row is next written. An
@@ -307,7 +310,7 @@ DRAM port
 The DRAM port is an AXI4 master with a 256-bit data bus and a 40-bit
 address, on ``clk``. Only the signals in the table are present. Tie
 ``AxLOCK``, ``AxCACHE``, ``AxPROT`` and ``AxQOS`` at the slave to their
-defaults.
+values that suit the memory system.
 
 .. list-table::
    :header-rows: 1

@@ -285,7 +285,9 @@ acceptance and frees it when its bank answers anything but ``miss``. After a
 ``miss`` the entry issues a miss read. A lookup then answers ``map`` (or
 ``error``). A relocation compares the DRAM PPA with ``old_ppa``: on a match
 it sends an insert (op 3) to its bank through the crossbar and answers
-``applied``. Otherwise it answers ``rejected`` (or ``error``). An update
+``applied``. Otherwise it answers ``rejected`` (or ``error``). The entry is freed when
+the answer leaves the miss table, which for an applied relocation is the
+cycle in which its insert enters the crossbar. An update
 marks every relocation entry of the same LBA killed, up to the cycle in which
 that relocation's insert enters the crossbar. The insert and a later update
 of the same LBA compete for the same crossbar stage, so whichever enters

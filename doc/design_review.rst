@@ -1,0 +1,211 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults
+that they could show with a failing case. The plan was then fixed. A second
+review of the fixed plan found three more cases (S1 to S3).
+
+Each row names the run that covers it. Bench runs are selected with
+``+test=NAME`` on the top-level testbench. The Murphi models run with
+``make model``. A row is closed when its run passes, and the result is
+recorded with the runs. No row has been closed by a run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An update in one bank takes that bank's SRAM at edge 8. A lookup
+       behind it reads one cycle late and finishes in the same cycle as a
+       lookup in another bank. With a single crossbar return register one
+       response is lost, or hits leave out of order.
+     - serious
+     - Each bank has its own return buffer in the crossbar, and the response
+       queue is a reorder buffer of acceptance order.
+     - ``+test=ordering``, ``+test=workload``
+   * - R2
+     - A merge read needed a free SRAM cycle in all four banks at once. With
+       hits at one per cycle in bank order one bank is always busy, so the
+       sealed rows never drain and inserts stop for good.
+     - serious
+     - Each bank answers merge reads on its own, and merge reads and
+       retires take the SRAM ahead of requests.
+     - ``+test=workload`` (hits at full rate while merges run)
+   * - R3
+     - A run was sealed for the whole bank as soon as one row filled. With
+       random LBAs a run then held only 54 to 83 of its 256 deltas. A seal
+       also moved the target run under inserts already in flight, so an
+       insert landed in a sealed run and was retired without reaching DRAM.
+     - serious
+     - Every bucket has its own active run in ring order. An insert that
+       finds no empty row is parked in a one-entry buffer that the ordering
+       check covers.
+     - ``+test=park`` (prints the deltas held per bank at the first park),
+       ``model/murphi/bank_pipeline.m``
+   * - R4
+     - Staging buffer A writes page P for one bucket while buffer B reads P
+       for another. A DRAM that serves reads first returns P without the
+       first patch, the second bucket writes that copy back, the first
+       bucket retires, and its delta is lost.
+     - serious
+     - A page read waits until every earlier write of the same page has its
+       write response.
+     - ``+test=merge_flush`` (DRAM model that serves reads ahead of writes,
+       two buckets in one page), ``model/murphi/messages.m``
+   * - R5
+     - A core reset in the middle of a 128-beat page write cleared the beat
+       count. The slave still expected the rest of the burst, took the next
+       burst as its data, and 544 PPAs of the page were overwritten. Read
+       data still outstanding was taken by new miss reads.
+     - serious
+     - A core reset alone does not reset the DRAM tracker. It finishes an
+       open write burst with every strobe low and takes every outstanding
+       response before new DRAM requests go out.
+     - ``+test=reset_core`` (AXI protocol check in the DRAM model, map
+       compared with the reference model after the reset)
+   * - R6
+     - A core reset alone cleared the pass-through registers, which have no
+       ready, and stopped the clock divider. Beats were lost, and the
+       register master lost or repeated handshakes.
+     - serious
+     - The pass-through registers have no reset. The divider and
+       ``csr_phase`` reset only while both resets are low.
+     - ``+test=reset_core``, ``+test=reset_csr``
+   * - R7
+     - A double-bit error found by a merge stopped merging, so a bank ran
+       out of rows and the request port stopped for good. A page read that
+       returned an error was patched and written back, and a failed write
+       still retired the bucket.
+     - serious
+     - A merge drops an uncorrectable entry and logs it. A page whose read
+       failed is not written back and is retried up to ``RETRY_LIMIT``
+       times. Rows retire only on an OKAY write response.
+     - ``+test=ecc``, ``+test=dram_error``
+   * - R8
+     - An update rewrote a row that held an uncorrectable entry from the
+       decoder's output with fresh check bits, so the entry became a valid
+       mapping of a different LBA.
+     - serious
+     - An uncorrectable entry is written back exactly as read and is never
+       matched.
+     - ``+test=ecc`` (two bits flipped in one entry, an update of another
+       entry of the row, a lookup of the aliased LBA)
+   * - R9
+     - With one feed point for each bump on a 50 um grid, the drop over the
+       SRAM columns (about 1.5 W/mm2, estimate) comes to about 2.5%, over
+       the top's share of 2%.
+     - serious
+     - Each bump feeds the grid over the 16 um of M9 strap under its pad.
+     - signoff ``ir`` at the top with the project's feed points (not run
+       yet)
+   * - R10
+     - Event counters clocked by ``csr_clk`` missed every core event between
+       its edges, so the hit counter read half the hits.
+     - serious
+     - The counters count on ``clk`` in the core domain and are read over
+       the synchronous path.
+     - ``+test=counters``
+   * - R11
+     - At ``RUNS`` = 5 the banks and the merger need about 89,000 um2 of a
+       96,900 um2 first core, and the design has 22 macros instead of 18.
+     - serious
+     - The sizing rule stays. The outline is fixed at RTL freeze from the
+       synthesized areas, and the macro count follows ``RUNS``.
+     - first synthesis record in ``runs/`` (cells of each level against the
+       estimate, and the chosen ``RUNS``)
+   * - M1
+     - A full threshold larger than what a bank could seal never started a
+       merge.
+     - minor
+     - The threshold counts sealed rows of one bucket, and a write outside 1
+       to ``RUNS`` - 1 is clamped into that range.
+     - ``+test=threshold`` (writes values out of range)
+   * - M2
+     - A flush never ended while inserts went on.
+     - minor
+     - A flush covers the deltas accepted before its register write.
+     - ``+test=merge_flush``
+   * - M3
+     - The single-port 128-bit staging SRAM takes 256 cycles per page in
+       each direction, and a long burst holds up miss reads.
+     - minor
+     - Stated in the plan. Pages move as bursts of 16 beats, so a miss read
+       waits for one short burst at most.
+     - ``+test=merge_flush`` (miss reads while pages move)
+   * - M4
+     - The rule for killing a relocation said two different things.
+     - minor
+     - Reworded. A relocation that its bank has decided keeps its result.
+     - ``+test=ordering``, ``model/murphi/messages.m``
+   * - M5
+     - The rule that a page write waits for a miss read of the same page
+       was said to protect nothing.
+     - minor
+     - None, the rule is kept. Without it a lookup that missed could return
+       a delta accepted after it, if that delta is merged while the read is
+       outstanding.
+     - ``+test=merge_flush``, ``model/murphi/messages.m``
+   * - M6
+     - A lookup held behind a relocation that waits for DRAM stops later
+       requests for a DRAM round trip.
+     - minor
+     - None, accepted. It happens only for a lookup of an LBA whose
+       relocation is still waiting for DRAM.
+     - ``+test=ordering``
+   * - M7
+     - The latency table ended where ``rsp_valid`` rises, not where the
+       response is taken.
+     - minor
+     - Latency counts from handshake to handshake. A hit uses 10 of the 12
+       cycles.
+     - ``+test=workload`` (figure ``hit_latency_cycles``)
+   * - M8
+     - Hold buffers on every SRAM input raise the placed cell count.
+     - minor
+     - Stated in the plan (up to about 4,500 buffers, estimate).
+     - placement record in ``runs/``
+   * - M9
+     - The west-edge pins, the pass-through pins and a bank's merge pins
+       need room on their edges.
+     - minor
+     - The arm is at least 30 um tall at its west end, the centre column at
+       least 30 um wide, and each bank keeps the span of its merge pins
+       free of SRAMs.
+     - floorplan check in CI (pin sides, keep-outs)
+   * - S1
+     - A relocation decided from DRAM sends its insert while a later
+       update of the same LBA is already accepted. If the insert reaches
+       the bank after the update, it overwrites the host's newer PPA.
+     - serious
+     - The update's kill mark takes effect until the relocation's insert
+       enters the crossbar. The insert and the update compete for the same
+       crossbar stage, so the one that enters first also reaches the bank
+       first, and the update always ends up newest.
+     - ``+test=ordering``, ``+test=model_traces``,
+       ``model/murphi/messages.m``
+   * - S2
+     - An uncorrectable entry in the newest row hides the LBA's newest
+       delta, and a lookup returns an older PPA from an older row as a good
+       hit.
+     - serious
+     - The status is ``error`` when an uncorrectable entry lies in a newer
+       row than the match, or anywhere in the bucket when nothing matches.
+       A relocation answered with ``error`` inserts nothing.
+     - ``+test=ecc``
+   * - S3
+     - A flush completes without merging an update that was parked before
+       the flush write, because the insert lands after the fence has sealed
+       its bucket.
+     - serious
+     - The flush fence marks the buckets that it seals. A parked or stopped
+       insert that lands later in a marked bucket is sealed and merged again
+       before the flush completes.
+     - ``+test=merge_flush``, ``+test=park``,
+       ``model/murphi/bank_pipeline.m``
