@@ -517,8 +517,8 @@ is written.
 
 The counters run on ``clk`` and count every event, wrap at 2^32, and are
 cleared by a core reset or by ``CTRL.counter_clear``. A counter read returns
-the count of the core cycle that ends one ``clk`` period before the
-``csr_clk`` edge that takes the read address.
+every event that reached the counters by the ``csr_clk`` edge that takes
+the read address.
 
 Pass-through bus
 ----------------
