@@ -54,8 +54,9 @@ Reset behaviour
        cleared: after ``rst_n`` rises every bank writes zero to all of its
        rows, which takes 64 cycles, and ``req_ready`` stays low until all
        banks are done (``STATUS.init_busy``). The event counters and the
-       core status bits are cleared. The DRAM port keeps running: an open
-       write burst is finished with every ``dram_wstrb`` bit low, every
+       core status bits are cleared. The DRAM port keeps running: every open
+       write burst (up to two, since a write address can run one burst
+       ahead of its data) is finished with every ``dram_wstrb`` bit low, every
        outstanding read and write response is taken, and new DRAM requests
        wait until nothing is outstanding. ``csr_clk``, ``csr_phase``, the
        pass-through bus and the register slave keep running. Register
@@ -407,7 +408,8 @@ is written.
      - 7:0
      - RW
      - 0
-     - Bits 39:32 of the base address.
+     - Bits 39:32 of the base address. Change ``MAP_BASE`` only while
+       no merge runs and no lookup waits for DRAM.
    * - 0x01C
      - ``ECC_INJECT``
      - 5:0 ``bit0``, 13:8 ``bit1``, 16 ``flip0``, 17 ``flip1``, 21:20 ``bank``

@@ -124,3 +124,326 @@ module l2p_merger #(
   input  wire [11:0]  scan_in,
   output wire [11:0]  scan_out
 );
+
+  reg  [39:12]  map_base;
+  reg  [3:0]    retry_limit;
+  reg           merge_pause;
+
+  wire          read_valid;
+  wire          retire_valid;
+  wire [5:0]    bucket;
+  wire [11:0]   row_count;
+  wire [3:0]    load;
+  wire [1023:0] load_data;
+  wire [11:0]   load_run;
+  wire          filling;
+  wire          sweep_start;
+  wire          sweep_done;
+
+  wire          rotate;
+  wire [255:0]  head_data;
+  wire [2:0]    head_run;
+
+  wire          scan_running;
+  wire          pass_start;
+  wire          pass_slot;
+  wire [1:0]    pass_done;
+  wire          next_valid;
+  wire [21:0]   next_page;
+  wire          take_next;
+  wire          patch_read;
+  wire          patch_write;
+  wire          patch_slot;
+  wire [7:0]    patch_word;
+  wire [1:0]    patch_lane;
+  wire [31:0]   patch_ppa;
+  wire [21:0]   page_a;
+  wire [21:0]   page_b;
+  wire          busy_a;
+  wire          busy_b;
+  wire          pages_idle;
+  wire          fault;
+
+  wire [21:0]   check_page;
+  wire          check_blocked;
+  wire          miss_request;
+  wire [3:0]    miss_id;
+  wire [21:0]   miss_page;
+  wire [6:0]    miss_offset;
+  wire          miss_grant;
+  wire          page_request;
+  wire          page_slot;
+  wire [21:0]   page_number;
+  wire [2:0]    page_burst;
+  wire          page_grant;
+  wire          write_request;
+  wire          write_slot;
+  wire [21:0]   write_page;
+  wire [2:0]    write_burst;
+  wire          write_grant;
+  wire          beat_free;
+  wire          beat_load;
+  wire [255:0]  beat_data;
+  wire          read_first;
+  wire          read_second;
+  wire [4:0]    read_id;
+  wire          read_error;
+  wire [255:0]  read_data;
+  wire          write_response;
+  wire [4:0]    write_id;
+  wire          write_error;
+
+  // register the settings
+  always @(posedge clk) begin
+    map_base <= cfg_map_base;
+    retry_limit <= cfg_retry_limit;
+    merge_pause <= cfg_merge_pause;
+  end
+
+  // bucket choice, bank reads and retires
+  l2p_merger_bucket u_bucket (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .full_valid        ({bank3_full_valid, bank2_full_valid, bank1_full_valid, bank0_full_valid}),
+    .full_bucket       ({bank3_full_bucket, bank2_full_bucket, bank1_full_bucket, bank0_full_bucket}),
+    .row_valid         ({bank3_row_valid, bank2_row_valid, bank1_row_valid, bank0_row_valid}),
+    .row_last          ({bank3_row_last, bank2_row_last, bank1_row_last, bank0_row_last}),
+    .row_empty         ({bank3_row_empty, bank2_row_empty, bank1_row_empty, bank0_row_empty}),
+    .row_run           ({bank3_row_run, bank2_row_run, bank1_row_run, bank0_row_run}),
+    .row_data          ({bank3_row_data, bank2_row_data, bank1_row_data, bank0_row_data}),
+    .read_valid        (read_valid),
+    .retire_valid      (retire_valid),
+    .bucket            (bucket),
+    .row_count         (row_count),
+    .load              (load),
+    .load_data         (load_data),
+    .load_run          (load_run),
+    .filling           (filling),
+    .merge_pause       (merge_pause),
+    .fault             (fault),
+    .pages_idle        (pages_idle),
+    .next_valid        (next_valid),
+    .sweep_start       (sweep_start),
+    .sweep_done        (sweep_done),
+    .evt_busy          (evt_busy),
+    .evt_bucket_merged (evt_bucket_merged)
+  );
+
+  assign bank0_read_valid = read_valid;
+  assign bank1_read_valid = read_valid;
+  assign bank2_read_valid = read_valid;
+  assign bank3_read_valid = read_valid;
+  assign bank0_read_bucket = bucket;
+  assign bank1_read_bucket = bucket;
+  assign bank2_read_bucket = bucket;
+  assign bank3_read_bucket = bucket;
+  assign bank0_retire_valid = retire_valid;
+  assign bank1_retire_valid = retire_valid;
+  assign bank2_retire_valid = retire_valid;
+  assign bank3_retire_valid = retire_valid;
+  assign bank0_retire_bucket = bucket;
+  assign bank1_retire_bucket = bucket;
+  assign bank2_retire_bucket = bucket;
+  assign bank3_retire_bucket = bucket;
+  assign bank0_retire_count = row_count[2:0];
+  assign bank1_retire_count = row_count[5:3];
+  assign bank2_retire_count = row_count[8:6];
+  assign bank3_retire_count = row_count[11:9];
+
+  // entry ring
+  l2p_merger_ring #(
+    .RUNS (RUNS)
+  ) u_ring (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (load),
+    .load_data (load_data),
+    .load_run  (load_run),
+    .filling   (filling),
+    .rotate    (rotate),
+    .head_data (head_data),
+    .head_run  (head_run)
+  );
+
+  // decode, sweep and patch passes
+  l2p_merger_scan #(
+    .RUNS (RUNS)
+  ) u_scan (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .bucket            (bucket),
+    .row_count         (row_count),
+    .sweep_start       (sweep_start),
+    .sweep_done        (sweep_done),
+    .pass_start        (pass_start),
+    .pass_slot         (pass_slot),
+    .pass_done         (pass_done),
+    .running           (scan_running),
+    .page_a            (page_a),
+    .page_b            (page_b),
+    .busy_a            (busy_a),
+    .busy_b            (busy_b),
+    .take_next         (take_next),
+    .next_valid        (next_valid),
+    .next_page         (next_page),
+    .head_data         (head_data),
+    .head_run          (head_run),
+    .rotate            (rotate),
+    .patch_read        (patch_read),
+    .patch_write       (patch_write),
+    .patch_slot        (patch_slot),
+    .patch_word        (patch_word),
+    .patch_lane        (patch_lane),
+    .patch_ppa         (patch_ppa),
+    .evt_entry_dropped (evt_entry_dropped),
+    .evt_drop_location (evt_drop_location)
+  );
+
+  // staging buffers and page sequence
+  l2p_merger_page u_page (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .retry_limit      (retry_limit),
+    .next_valid       (next_valid),
+    .next_page        (next_page),
+    .take_next        (take_next),
+    .scan_running     (scan_running),
+    .pass_start       (pass_start),
+    .pass_slot        (pass_slot),
+    .pass_done        (pass_done),
+    .patch_read       (patch_read),
+    .patch_write      (patch_write),
+    .patch_slot       (patch_slot),
+    .patch_word       (patch_word),
+    .patch_lane       (patch_lane),
+    .patch_ppa        (patch_ppa),
+    .page_a           (page_a),
+    .page_b           (page_b),
+    .busy_a           (busy_a),
+    .busy_b           (busy_b),
+    .pages_idle       (pages_idle),
+    .check_page       (check_page),
+    .check_blocked    (check_blocked),
+    .read_request     (page_request),
+    .read_slot        (page_slot),
+    .read_page        (page_number),
+    .read_burst       (page_burst),
+    .read_grant       (page_grant),
+    .read_first       (read_first),
+    .read_second      (read_second),
+    .read_id          (read_id),
+    .read_error       (read_error),
+    .read_data        (read_data),
+    .write_request    (write_request),
+    .write_slot       (write_slot),
+    .write_page       (write_page),
+    .write_burst      (write_burst),
+    .write_grant      (write_grant),
+    .beat_free        (beat_free),
+    .beat_load        (beat_load),
+    .beat_data        (beat_data),
+    .write_response   (write_response),
+    .write_id         (write_id),
+    .write_error      (write_error),
+    .evt_page_written (evt_page_written),
+    .evt_fault        (fault),
+    .evt_fault_page   (evt_fault_page)
+  );
+
+  assign evt_fault = fault;
+
+  // miss reads from the front end
+  l2p_merger_miss u_miss (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .miss_req_valid (miss_req_valid),
+    .miss_req_id    (miss_req_id),
+    .miss_req_lba   (miss_req_lba),
+    .miss_rsp_valid (miss_rsp_valid),
+    .miss_rsp_id    (miss_rsp_id),
+    .miss_rsp_ppa   (miss_rsp_ppa),
+    .miss_rsp_error (miss_rsp_error),
+    .request        (miss_request),
+    .request_id     (miss_id),
+    .request_page   (miss_page),
+    .request_offset (miss_offset),
+    .grant          (miss_grant),
+    .read_first     (read_first),
+    .read_id        (read_id),
+    .read_error     (read_error),
+    .read_data      (read_data),
+    .check_page     (check_page),
+    .check_blocked  (check_blocked)
+  );
+
+  // AXI4 master and transaction tracker
+  l2p_merger_axi u_axi (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tracker_rst_n  (tracker_rst_n),
+    .scan_en        (scan_en),
+    .map_base       (map_base),
+    .miss_request   (miss_request),
+    .miss_id        (miss_id),
+    .miss_page      (miss_page),
+    .miss_offset    (miss_offset),
+    .miss_grant     (miss_grant),
+    .page_request   (page_request),
+    .page_slot      (page_slot),
+    .page_number    (page_number),
+    .page_burst     (page_burst),
+    .page_grant     (page_grant),
+    .write_request  (write_request),
+    .write_slot     (write_slot),
+    .write_page     (write_page),
+    .write_burst    (write_burst),
+    .write_grant    (write_grant),
+    .beat_free      (beat_free),
+    .beat_load      (beat_load),
+    .beat_data      (beat_data),
+    .read_first     (read_first),
+    .read_second    (read_second),
+    .read_id        (read_id),
+    .read_error     (read_error),
+    .read_data      (read_data),
+    .write_response (write_response),
+    .write_id       (write_id),
+    .write_error    (write_error),
+    .evt_dram_error (evt_dram_error),
+    .dram_awid      (dram_awid),
+    .dram_awaddr    (dram_awaddr),
+    .dram_awlen     (dram_awlen),
+    .dram_awsize    (dram_awsize),
+    .dram_awburst   (dram_awburst),
+    .dram_awvalid   (dram_awvalid),
+    .dram_awready   (dram_awready),
+    .dram_wdata     (dram_wdata),
+    .dram_wstrb     (dram_wstrb),
+    .dram_wlast     (dram_wlast),
+    .dram_wvalid    (dram_wvalid),
+    .dram_wready    (dram_wready),
+    .dram_bid       (dram_bid),
+    .dram_bresp     (dram_bresp),
+    .dram_bvalid    (dram_bvalid),
+    .dram_bready    (dram_bready),
+    .dram_arid      (dram_arid),
+    .dram_araddr    (dram_araddr),
+    .dram_arlen     (dram_arlen),
+    .dram_arsize    (dram_arsize),
+    .dram_arburst   (dram_arburst),
+    .dram_arvalid   (dram_arvalid),
+    .dram_arready   (dram_arready),
+    .dram_rid       (dram_rid),
+    .dram_rdata     (dram_rdata),
+    .dram_rresp     (dram_rresp),
+    .dram_rlast     (dram_rlast),
+    .dram_rvalid    (dram_rvalid),
+    .dram_rready    (dram_rready)
+  );
+
+  // scan chains are stitched after synthesis
+  assign scan_out = 12'd0;
+
+endmodule

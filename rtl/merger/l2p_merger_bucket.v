@@ -1,0 +1,182 @@
+// Merger bucket control
+
+module l2p_merger_bucket (
+  input  wire          clk,
+  input  wire          rst_n,
+
+  // bank merge ports, bank 0 in the low bits
+  input  wire [3:0]    full_valid,
+  input  wire [23:0]   full_bucket,
+  input  wire [3:0]    row_valid,
+  input  wire [3:0]    row_last,
+  input  wire [3:0]    row_empty,
+  input  wire [11:0]   row_run,
+  input  wire [1023:0] row_data,
+  output wire          read_valid,
+  output wire          retire_valid,
+  output wire [5:0]    bucket,
+  output wire [11:0]   row_count,
+
+  // ring fill
+  output wire [3:0]    load,
+  output wire [1023:0] load_data,
+  output wire [11:0]   load_run,
+  output wire          filling,
+
+  // merge progress
+  input  wire          merge_pause,
+  input  wire          fault,
+  input  wire          pages_idle,
+  input  wire          next_valid,
+  output wire          sweep_start,
+  input  wire          sweep_done,
+
+  // events
+  output wire          evt_busy,
+  output wire          evt_bucket_merged
+);
+
+  localparam IDLE  = 3'd0;
+  localparam READ  = 3'd1;
+  localparam SWEEP = 3'd2;
+  localparam PAGES = 3'd3;
+  localparam HALT  = 3'd4;
+
+  reg  [3:0]    in_full_valid;
+  reg  [23:0]   in_full_bucket;
+  reg  [3:0]    in_row_valid;
+  reg  [3:0]    in_row_last;
+  reg  [3:0]    in_row_empty;
+  reg  [11:0]   in_row_run;
+  reg  [1023:0] in_row_data;
+
+  reg  [2:0]    state;
+  reg  [1:0]    pointer;
+  reg  [5:0]    chosen;
+  reg  [11:0]   count;
+  reg  [3:0]    finished;
+  reg           reading;
+  reg           retiring;
+  reg           sweeping;
+  reg           busy;
+
+  wire [7:0]    offer_twice;
+  wire [2:0]    offer_turn;
+  wire [1:0]    offer_step;
+  wire [1:0]    pick;
+  wire [3:0]    finished_next;
+  wire          start;
+  wire          complete;
+
+  // register the bank ports
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_full_valid <= 4'd0;
+      in_row_valid <= 4'd0;
+    end else begin
+      in_full_valid <= full_valid;
+      in_row_valid <= row_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    in_full_bucket <= full_bucket;
+    in_row_last <= row_last;
+    in_row_empty <= row_empty;
+    in_row_run <= row_run;
+    in_row_data <= row_data;
+  end
+
+  // pick the next offering bank after the last one served
+  assign offer_twice = {in_full_valid, in_full_valid};
+  assign offer_turn = offer_twice[{1'b0, pointer} +: 3];
+  assign offer_step = offer_turn[0] ? 2'd0 : offer_turn[1] ? 2'd1 : offer_turn[2] ? 2'd2 : 2'd3;
+  assign pick = pointer + offer_step;
+
+  assign start = (state == IDLE) & (|in_full_valid) & ~merge_pause;
+
+  // take rows while the read is open
+  assign load = in_row_valid & ~in_row_empty & {4{state == READ}};
+  assign finished_next = finished | (in_row_valid & in_row_last);
+  assign complete = (state == PAGES) & pages_idle & ~next_valid & ~fault;
+
+  // bucket sequence
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      reading <= 1'b0;
+      retiring <= 1'b0;
+      sweeping <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      reading <= start;
+      retiring <= complete & (|count);
+      sweeping <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= READ;
+            busy <= 1'b1;
+          end
+        end
+        READ: begin
+          if (&finished_next) begin
+            state <= SWEEP;
+            sweeping <= 1'b1;
+          end
+        end
+        SWEEP: begin
+          if (sweep_done)
+            state <= PAGES;
+        end
+        PAGES: begin
+          if (fault) begin
+            state <= HALT;
+            busy <= 1'b0;
+          end else if (complete) begin
+            state <= IDLE;
+            busy <= 1'b0;
+          end
+        end
+        default: begin
+          state <= HALT;
+        end
+      endcase
+    end
+  end
+
+  // bucket choice and row counts
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 2'd0;
+    end else if (start) begin
+      pointer <= pick + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      chosen <= in_full_bucket[6*pick +: 6];
+      count <= 12'd0;
+      finished <= 4'd0;
+    end else if (state == READ) begin
+      count[2:0] <= count[2:0] + {2'd0, load[0]};
+      count[5:3] <= count[5:3] + {2'd0, load[1]};
+      count[8:6] <= count[8:6] + {2'd0, load[2]};
+      count[11:9] <= count[11:9] + {2'd0, load[3]};
+      finished <= finished_next;
+    end
+  end
+
+  assign read_valid = reading;
+  assign retire_valid = retiring;
+  assign bucket = chosen;
+  assign row_count = count;
+  assign load_data = in_row_data;
+  assign load_run = in_row_run;
+  assign filling = state == READ;
+  assign sweep_start = sweeping;
+  assign evt_busy = busy;
+  assign evt_bucket_merged = retiring;
+
+endmodule

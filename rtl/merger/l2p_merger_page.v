@@ -1,0 +1,302 @@
+// Merger page control
+
+module l2p_merger_page (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire [3:0]   retry_limit,
+
+  // next page from the scan
+  input  wire         next_valid,
+  input  wire [21:0]  next_page,
+  output wire         take_next,
+
+  // patch passes
+  input  wire         scan_running,
+  output wire         pass_start,
+  output wire         pass_slot,
+  input  wire [1:0]   pass_done,
+  input  wire         patch_read,
+  input  wire         patch_write,
+  input  wire         patch_slot,
+  input  wire [7:0]   patch_word,
+  input  wire [1:0]   patch_lane,
+  input  wire [31:0]  patch_ppa,
+  output wire [21:0]  page_a,
+  output wire [21:0]  page_b,
+  output wire         busy_a,
+  output wire         busy_b,
+  output wire         pages_idle,
+
+  // miss reads of the page about to be written
+  output wire [21:0]  check_page,
+  input  wire         check_blocked,
+
+  // page reads
+  output wire         read_request,
+  output wire         read_slot,
+  output wire [21:0]  read_page,
+  output wire [2:0]   read_burst,
+  input  wire         read_grant,
+  input  wire         read_first,
+  input  wire         read_second,
+  input  wire [4:0]   read_id,
+  input  wire         read_error,
+  input  wire [255:0] read_data,
+
+  // page writes
+  output wire         write_request,
+  output wire         write_slot,
+  output wire [21:0]  write_page,
+  output wire [2:0]   write_burst,
+  input  wire         write_grant,
+  input  wire         beat_free,
+  output wire         beat_load,
+  output wire [255:0] beat_data,
+  input  wire         write_response,
+  input  wire [4:0]   write_id,
+  input  wire         write_error,
+
+  // events
+  output wire         evt_page_written,
+  output wire         evt_fault,
+  output wire [21:0]  evt_fault_page
+);
+
+  wire         idle_a;
+  wire         idle_b;
+  wire         filled_a;
+  wire         filled_b;
+  wire         patched_a;
+  wire         patched_b;
+  wire         take_a;
+  wire         take_b;
+  wire         request_a;
+  wire         request_b;
+  wire [2:0]   burst_a;
+  wire [2:0]   burst_b;
+  wire         page_beat;
+  wire         page_response;
+  wire [127:0] buffer_a;
+  wire [127:0] buffer_b;
+  wire         written_a;
+  wire         written_b;
+  wire         failed_a;
+  wire         failed_b;
+
+  reg          halted;
+  reg  [21:0]  halt_page;
+  reg          page_written;
+
+  reg          draining;
+  reg          drain_slot;
+  reg  [21:0]  drain_page;
+  reg          choice;
+  reg  [1:0]   choice_age;
+  reg  [3:0]   requested;
+  reg  [7:0]   read_beat;
+  reg          low_pending;
+  reg          beat_ready;
+  wire         low_gated_clk;
+  reg  [127:0] low_half;
+
+  wire         choice_patched;
+  wire         choice_turn;
+  wire         choice_settled;
+  wire         drain_begin;
+  wire         transfer;
+  wire         read_low_half;
+  wire         drain_finish;
+  wire [127:0] drain_data;
+
+  // hand the next page to a free slot
+  assign take_a = next_valid & ~halted & idle_a;
+  assign take_b = next_valid & ~halted & ~idle_a & idle_b;
+  assign take_next = take_a | take_b;
+
+  // start a pass on a filled slot
+  assign pass_start = ~scan_running & ~halted & (filled_a | filled_b);
+  assign pass_slot = ~filled_a;
+
+  // route page read data and write responses by ID
+  assign page_beat = read_id[4];
+  assign page_response = write_id[4];
+
+  l2p_merger_slot u_slot_a (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .halt           (halted),
+    .retry_limit    (retry_limit),
+    .take           (take_a),
+    .take_page      (next_page),
+    .page           (page_a),
+    .idle           (idle_a),
+    .filled         (filled_a),
+    .patched        (patched_a),
+    .burst_request  (request_a),
+    .burst          (burst_a),
+    .burst_grant    (read_grant & request_a),
+    .read_low       (read_first & page_beat & ~read_id[0]),
+    .read_high      (read_second & page_beat & ~read_id[0]),
+    .read_error     (read_error),
+    .read_data      (read_data),
+    .pass_start     (pass_start & ~pass_slot),
+    .pass_done      (pass_done[0]),
+    .patch_read     (patch_read & ~patch_slot),
+    .patch_write    (patch_write & ~patch_slot),
+    .patch_word     (patch_word),
+    .patch_lane     (patch_lane),
+    .patch_ppa      (patch_ppa),
+    .drain_start    (drain_begin & ~choice),
+    .drain_read     ((read_low_half | low_pending) & ~drain_slot),
+    .drain_address  ({read_beat[6:0], low_pending}),
+    .drain_end      (drain_finish & ~drain_slot),
+    .write_response (write_response & page_response & ~write_id[0]),
+    .write_error    (write_error),
+    .buffer_data    (buffer_a),
+    .written        (written_a),
+    .failed         (failed_a)
+  );
+
+  l2p_merger_slot u_slot_b (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .halt           (halted),
+    .retry_limit    (retry_limit),
+    .take           (take_b),
+    .take_page      (next_page),
+    .page           (page_b),
+    .idle           (idle_b),
+    .filled         (filled_b),
+    .patched        (patched_b),
+    .burst_request  (request_b),
+    .burst          (burst_b),
+    .burst_grant    (read_grant & ~request_a),
+    .read_low       (read_first & page_beat & read_id[0]),
+    .read_high      (read_second & page_beat & read_id[0]),
+    .read_error     (read_error),
+    .read_data      (read_data),
+    .pass_start     (pass_start & pass_slot),
+    .pass_done      (pass_done[1]),
+    .patch_read     (patch_read & patch_slot),
+    .patch_write    (patch_write & patch_slot),
+    .patch_word     (patch_word),
+    .patch_lane     (patch_lane),
+    .patch_ppa      (patch_ppa),
+    .drain_start    (drain_begin & choice),
+    .drain_read     ((read_low_half | low_pending) & drain_slot),
+    .drain_address  ({read_beat[6:0], low_pending}),
+    .drain_end      (drain_finish & drain_slot),
+    .write_response (write_response & page_response & write_id[0]),
+    .write_error    (write_error),
+    .buffer_data    (buffer_b),
+    .written        (written_b),
+    .failed         (failed_b)
+  );
+
+  // page read bursts, slot A first
+  assign read_request = request_a | request_b;
+  assign read_slot = ~request_a;
+  assign read_page = request_a ? page_a : page_b;
+  assign read_burst = request_a ? burst_a : burst_b;
+
+  // A patched page is written only while no miss read of it is queued or
+  // outstanding. The miss check of a page takes two cycles, so the choice of
+  // slot is held for three and alternates so that a blocked page does not
+  // hold up the other slot.
+  assign choice_patched = choice ? patched_b : patched_a;
+  assign check_page = choice ? page_b : page_a;
+  assign drain_begin = ~draining & ~halted & choice_settled & choice_patched & ~check_blocked;
+  assign choice_turn = ~draining & ~drain_begin & choice_settled;
+  assign choice_settled = choice_age == 2'd2;
+
+  // Each beat takes a read of its low half, a read of its high half, and a
+  // transfer of both. The high half stays on the SRAM output until the
+  // transfer, and the next low half is read in the transfer cycle.
+  assign transfer = beat_ready & beat_free;
+  assign read_low_half = draining & (read_beat != 8'd128) & ~low_pending & (~beat_ready | transfer);
+  assign drain_finish = transfer & (read_beat == 8'd128);
+  assign drain_data = drain_slot ? buffer_b : buffer_a;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      choice <= 1'b0;
+      choice_age <= 2'd0;
+      low_pending <= 1'b0;
+      beat_ready <= 1'b0;
+    end else begin
+      low_pending <= read_low_half;
+      beat_ready <= low_pending | (beat_ready & ~transfer);
+      if (drain_begin) begin
+        draining <= 1'b1;
+      end else if (drain_finish) begin
+        draining <= 1'b0;
+      end
+      if (choice_turn)
+        choice_age <= 2'd0;
+      else if (~choice_settled)
+        choice_age <= choice_age + 2'd1;
+      if (choice_turn)
+        choice <= ~choice;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (drain_begin) begin
+      drain_slot <= choice;
+      drain_page <= check_page;
+      requested <= 4'd0;
+      read_beat <= 8'd0;
+    end else begin
+      if (write_grant)
+        requested <= requested + 4'd1;
+      if (low_pending)
+        read_beat <= read_beat + 8'd1;
+    end
+  end
+
+  // hold the low half of the beat
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_pending),
+    .test_enable (scan_en),
+    .gated_clk   (low_gated_clk)
+  );
+
+  always @(posedge low_gated_clk) begin
+    low_half <= drain_data;
+  end
+
+  assign write_request = draining & (requested != 4'd8);
+  assign write_slot = drain_slot;
+  assign write_page = drain_page;
+  assign write_burst = requested[2:0];
+  assign beat_load = transfer;
+  assign beat_data = {drain_data, low_half};
+
+  // stop on a page that failed every retry
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      halted <= 1'b0;
+      page_written <= 1'b0;
+    end else begin
+      page_written <= written_a | written_b;
+      if (failed_a | failed_b)
+        halted <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~halted & (failed_a | failed_b))
+      halt_page <= failed_a ? page_a : page_b;
+  end
+
+  assign busy_a = ~idle_a;
+  assign busy_b = ~idle_b;
+  assign pages_idle = idle_a & idle_b;
+  assign evt_page_written = page_written;
+  assign evt_fault = halted;
+  assign evt_fault_page = halt_page;
+
+endmodule

@@ -1,0 +1,310 @@
+// Merger entry scan
+
+module l2p_merger_scan #(
+  parameter RUNS = 4
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // bucket
+  input  wire [5:0]   bucket,
+  input  wire [11:0]  row_count,
+  input  wire         sweep_start,
+  output wire         sweep_done,
+
+  // page passes
+  input  wire         pass_start,
+  input  wire         pass_slot,
+  output wire [1:0]   pass_done,
+  output wire         running,
+
+  // pages held by the slots
+  input  wire [21:0]  page_a,
+  input  wire [21:0]  page_b,
+  input  wire         busy_a,
+  input  wire         busy_b,
+
+  // next page to merge
+  input  wire         take_next,
+  output wire         next_valid,
+  output wire [21:0]  next_page,
+
+  // ring
+  input  wire [255:0] head_data,
+  input  wire [2:0]   head_run,
+  output wire         rotate,
+
+  // staging buffer patches
+  output wire         patch_read,
+  output wire         patch_write,
+  output wire         patch_slot,
+  output wire [7:0]   patch_word,
+  output wire [1:0]   patch_lane,
+  output wire [31:0]  patch_ppa,
+
+  // events
+  output wire         evt_entry_dropped,
+  output wire [13:0]  evt_drop_location
+);
+
+  localparam ROWS = 4 * RUNS;
+  localparam [3:0] RUN_COUNT = RUNS;
+  localparam [4:0] ROW_COUNT = ROWS;
+  localparam [2:0] LAST_RUN = RUNS - 1;
+
+  reg                 active;
+  reg                 passing;
+  reg                 slot;
+  reg  [4:0]          row;
+  reg  [1:0]          row_bank;
+  reg  [2:0]          row_run;
+  reg  [3:0]          entry;
+  reg  [4*ROWS-1:0]   entry_keep;
+  reg  [4*ROWS-1:0]   entry_done;
+
+  reg                 fetched;
+  reg  [63:0]         fetched_code;
+  reg  [4:0]          fetched_row;
+  reg  [1:0]          fetched_entry;
+  reg  [1:0]          fetched_bank;
+  reg  [2:0]          fetched_run;
+  reg                 fetched_keep;
+  reg                 fetched_done;
+
+  reg                 staged;
+  reg  [4:0]          staged_row;
+  reg  [1:0]          staged_entry;
+  reg  [1:0]          staged_bank;
+  reg  [2:0]          staged_run;
+  reg  [23:0]         staged_tag;
+  reg  [31:0]         staged_ppa;
+  reg                 staged_live;
+  reg                 staged_bad;
+  reg                 staged_keep;
+  reg                 staged_done;
+  reg                 staged_own;
+  reg                 phase;
+
+  reg                 swept;
+  reg  [1:0]          passed;
+  reg                 found;
+  reg  [21:0]         found_page;
+  reg                 dropped;
+  reg  [13:0]         drop_location;
+
+  wire [3:0]          keep_row;
+  wire [3:0]          done_row;
+  wire [2:0]          bank_rows;
+  wire [3:0]          reach;
+  wire                loaded;
+  wire                row_active;
+  wire                issuing;
+  wire [63:0]         head_code;
+  wire [56:0]         decoded;
+  wire                uncorrectable;
+
+  wire [21:0]         own_page;
+  wire [21:0]         staged_page;
+  wire                match_a;
+  wire                match_b;
+  wire                patching;
+  wire                stall;
+  wire                advance;
+  wire                issue;
+  wire                settle;
+  wire                keep_now;
+  wire                candidate;
+  wire                dropping;
+  wire [6:0]          flag_index;
+
+  // flags and load state of the head row
+  assign keep_row = entry_keep[4*row +: 4];
+  assign done_row = entry_done[4*row +: 4];
+  assign bank_rows = row_count[3*row_bank +: 3];
+  assign reach = {1'b0, row_run} + {1'b0, bank_rows};
+  assign loaded = reach >= RUN_COUNT;
+
+  // A sweep visits every loaded row, a pass only rows with kept entries.
+  assign row_active = passing ? (|keep_row) : loaded;
+  assign issuing = active & (row != ROW_COUNT);
+
+  // The entry of the head row is counted one-hot, which keeps a decoder off
+  // the 256 select loads.
+  assign head_code = (head_data[63:0] & {64{entry[0]}})
+                   | (head_data[127:64] & {64{entry[1]}})
+                   | (head_data[191:128] & {64{entry[2]}})
+                   | (head_data[255:192] & {64{entry[3]}});
+
+  // decode the entry fetched from the head in the cycle before
+  ecc_decode u_decode (
+    .code          (fetched_code),
+    .data          (decoded),
+    .corrected     (),
+    .uncorrectable (uncorrectable)
+  );
+
+  // The page of a pass stays in its slot for the whole pass, so the match
+  // that decides a patch is formed while the entry is staged.
+  assign own_page = slot ? page_b : page_a;
+
+  // compare the staged entry with the pages in flight
+  assign staged_page = staged_tag[23:2];
+  assign match_a = staged_page == page_a;
+  assign match_b = staged_page == page_b;
+
+  // A patch reads the word in one cycle and writes it in the next, so the
+  // scan holds for one cycle on every patch.
+  assign patching = staged & passing & staged_keep & staged_own;
+  assign stall = patching & ~phase;
+  assign advance = issuing & ~stall;
+  assign issue = advance & row_active;
+  assign rotate = advance & (~row_active | entry[3]);
+  assign settle = staged & ~stall;
+
+  // The first unfinished entry whose page no slot holds names the next page.
+  assign keep_now = passing ? staged_keep : (staged_live & ~staged_bad);
+  assign candidate = settle & keep_now & ~staged_done & ~(busy_a & match_a) & ~(busy_b & match_b) & ~found;
+  assign dropping = settle & ~passing & staged_bad;
+
+  // walk the ring
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      fetched <= 1'b0;
+      staged <= 1'b0;
+      phase <= 1'b0;
+      swept <= 1'b0;
+      passed <= 2'b00;
+    end else begin
+      swept <= 1'b0;
+      passed <= 2'b00;
+      phase <= stall;
+      if (~stall) begin
+        fetched <= issue;
+        staged <= fetched;
+      end
+      if (sweep_start | pass_start) begin
+        active <= 1'b1;
+      end else if (active & ~issuing & ~fetched & ~staged) begin
+        active <= 1'b0;
+        swept <= ~passing;
+        passed <= {passing & slot, passing & ~slot};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sweep_start | pass_start) begin
+      passing <= pass_start;
+      slot <= pass_slot;
+      row <= 5'd0;
+      row_bank <= 2'd0;
+      row_run <= 3'd0;
+      entry <= 4'b0001;
+    end else if (rotate) begin
+      row <= row + 5'd1;
+      entry <= 4'b0001;
+      if (row_run == LAST_RUN) begin
+        row_run <= 3'd0;
+        row_bank <= row_bank + 2'd1;
+      end else begin
+        row_run <= row_run + 3'd1;
+      end
+    end else if (issue) begin
+      entry <= {entry[2:0], 1'b0};
+    end
+  end
+
+  // fetch the entry at the head, then stage it decoded
+  always @(posedge clk) begin
+    if (issue) begin
+      fetched_code <= head_code;
+      fetched_row <= row;
+      fetched_entry <= {entry[3] | entry[2], entry[3] | entry[1]};
+      fetched_bank <= row_bank;
+      fetched_run <= head_run;
+      fetched_keep <= |(keep_row & entry);
+      fetched_done <= |(done_row & entry);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fetched & ~stall) begin
+      staged_row <= fetched_row;
+      staged_entry <= fetched_entry;
+      staged_bank <= fetched_bank;
+      staged_run <= fetched_run;
+      staged_tag <= decoded[55:32];
+      staged_ppa <= decoded[31:0];
+      staged_live <= decoded[56];
+      staged_bad <= uncorrectable;
+      staged_keep <= fetched_keep;
+      staged_done <= fetched_done;
+      staged_own <= decoded[55:34] == own_page;
+    end
+  end
+
+  // entry flags
+  assign flag_index = {staged_row, staged_entry};
+
+  genvar f;
+  generate
+    for (f = 0; f < 4*ROWS; f = f + 1) begin : g_flag
+      always @(posedge clk) begin
+        if (sweep_start) begin
+          entry_keep[f] <= 1'b0;
+          entry_done[f] <= 1'b0;
+        end else if (settle & (flag_index == f)) begin
+          if (~passing)
+            entry_keep[f] <= keep_now;
+          if (patching)
+            entry_done[f] <= 1'b1;
+        end
+      end
+    end
+  endgenerate
+
+  // next page
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end else if (candidate) begin
+      found <= 1'b1;
+    end else if (take_next) begin
+      found <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (candidate)
+      found_page <= staged_page;
+  end
+
+  // report dropped entries
+  always @(posedge clk) begin
+    if (!rst_n)
+      dropped <= 1'b0;
+    else
+      dropped <= dropping;
+  end
+
+  always @(posedge clk) begin
+    if (dropping)
+      drop_location <= {staged_entry, 1'b0, staged_run, bucket, staged_bank};
+  end
+
+  assign sweep_done = swept;
+  assign pass_done = passed;
+  assign running = active;
+  assign next_valid = found;
+  assign next_page = found_page;
+  assign patch_read = patching & ~phase;
+  assign patch_write = patching & phase;
+  assign patch_slot = slot;
+  assign patch_word = {staged_tag[1:0], bucket ^ staged_tag[7:2]};
+  assign patch_lane = staged_bank;
+  assign patch_ppa = staged_ppa;
+  assign evt_entry_dropped = dropped;
+  assign evt_drop_location = drop_location;
+
+endmodule
