@@ -1,7 +1,7 @@
 // L2P delta merger
 
 module l2p_merger #(
-  parameter RUNS = 4
+  parameter RUNS = 3
 ) (
   input  wire         clk,
   input  wire         rst_n,

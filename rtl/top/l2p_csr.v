@@ -2,7 +2,7 @@
 
 module l2p_csr #(
   // must equal the default RUNS of l2p_bank, which the top never overrides
-  parameter RUNS = 4
+  parameter RUNS = 3
 ) (
   input  wire         csr_clk,
   input  wire         csr_rst_n,
