@@ -97,8 +97,8 @@ Request port
 
 A request is accepted on a rising edge of ``clk`` at which both
 ``req_valid`` and ``req_ready`` are high. ``req_ready`` is high only when a
-response slot and a miss-table entry are free, no request is held by rule 2
-below, the journal is not being cleared, and no bank has stopped its
+response slot and a miss-table entry are free, no accepted request is held
+behind an earlier relocation of its LBA (see Requests that meet), the journal is not being cleared, and no bank has stopped its
 requests.
 
 .. list-table:: Request word
@@ -239,13 +239,16 @@ wherever two requests or a request and a merge meet on one resource.
    * - Requests on different buckets or banks
      - The order of execution is free. Responses still leave in acceptance
        order unless they waited for DRAM.
-   * - Lookup or relocation of an LBA with a relocation waiting for DRAM
-     - The later request is held at the request port (``req_ready`` low)
-       until the relocation is decided. It then sees the relocation's
-       result.
+   * - Lookup or relocation of an LBA with an earlier relocation not yet
+       answered
+     - The later request is accepted and then held in the front end, with
+       ``req_ready`` low for the requests behind it, until the earlier
+       relocation has been answered and its insert, if any, has been sent
+       to its bank. It then sees the relocation's result.
    * - Update of an LBA with an earlier relocation that misses the journal
      - The relocation is answered ``killed`` and inserts nothing, unless its
-       insert was already sent to its bank. In that case it is ``applied``
+       insert entered the crossbar before the update did. The kill mark is
+       checked in the cycle in which the insert would enter. In that case it is ``applied``
        and the update, which follows it into the bank, wins. Either way the
        update's PPA is the final mapping.
    * - Update of an LBA with an earlier relocation that the journal decides
@@ -264,9 +267,10 @@ wherever two requests or a request and a merge meet on one resource.
      - Responses wait. When the queue is full, ``req_ready`` falls.
    * - Bucket with no empty row
      - One insert per bank is parked and answered ``done``. Requests on
-       other buckets go on. A request on the parked bucket, or a second
-       insert that finds its bucket full, stops the bank's requests until a
-       merge frees a row. The request port stops too as soon as a request
+       other buckets go on. A request on the parked bucket waits until the
+       parked insert has been written, and a second insert that finds its
+       bucket without an empty row waits until a merge frees a row. Either
+       stops the bank's requests. The request port stops too as soon as a request
        for that bank finds its queue full.
 
 Journal and merges
@@ -284,8 +288,9 @@ page holds the PPA of LBA ``l`` at byte address ``MAP_BASE + 4 * l``, little
 endian.
 
 A flush (``CTRL.flush``) seals every non-empty active row and merges every
-bucket. It also covers every update accepted before the register write that
-started it, including a parked or stopped insert. ``STATUS.flush_busy`` stays
+bucket. It also covers every update and every relocation accepted before the
+register write that started it, including a parked or stopped insert and a
+relocation that is decided from DRAM after the write. ``STATUS.flush_busy`` stays
 high until all of them are in DRAM with an OKAY write response. Updates
 accepted after the write may or may not be included. A flush waits while
 ``CTRL.merge_pause`` is set, and after a merge fault it does not end until

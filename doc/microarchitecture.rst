@@ -211,9 +211,14 @@ register.
        ``scan_out`` is tied low.
 
 A flush fence seals every non-empty active row of the bank once every
-earlier request has passed its write stage. A parked insert that is written
-later into a bucket that the fence marked is sealed again after it is
-written, and the bucket is merged again.
+earlier request has passed its write stage. It marks every bucket that it
+seals and the bucket of a parked or stopped insert. A parked insert that is
+written later into a marked bucket is sealed after it is written, and the
+bucket is merged again. A seal and a retire change a bucket's ``sealed``
+count by increments, so a seal in flight is never lost to a retire. A merge
+read of a bucket waits behind a retire of the same bucket. Merge reads and
+retires go ahead of request reads, but not ahead of an insert's write at
+edge 8.
 
 Merger ports
 ------------
@@ -273,7 +278,9 @@ of the first unfinished entry, reads it into a free staging buffer, patches
 every entry of that page in order, and writes the page back. While one
 buffer drains, the other fills. A page write is not issued while a miss read
 of the same page is queued or outstanding. A page read is not issued while a
-write of the same page waits for its response. When every page of the
+write of the same page waits for its response, nor while the other
+staging buffer holds the same page (a page whose write failed is read
+again). When every page of the
 bucket has an OKAY write response, the merger retires the rows it read in
 every bank.
 
@@ -292,7 +299,16 @@ marks every relocation entry of the same LBA killed, up to the cycle in which
 that relocation's insert enters the crossbar. The insert and a later update
 of the same LBA compete for the same crossbar stage, so whichever enters
 first also reaches the bank first. A killed relocation answers ``killed``
-when its bank reports ``miss`` or when its DRAM read returns.
+when its bank reports ``miss``, when its DRAM read returns, or in the cycle
+in which its insert would enter the crossbar.
+
+The front end sends a flush fence only after every relocation accepted
+before the flush has been answered and its insert sent, so the fence
+follows those inserts into the banks. A miss read reaches the merger's queue
+within a few cycles of the bank's ``miss`` answer, while a merge spends at
+least 256 cycles reading a page before it can write it. That margin is what
+lets a page write check only the miss reads queued or outstanding in the
+merger.
 
 A lookup or relocation whose LBA matches a relocation in the miss table is
 held in the decode stage until that entry is freed.
