@@ -1,0 +1,1440 @@
+// Testbench runs
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic run_workload();
+    bit [31:0] hits[$];
+    bit [31:0] pool[$];
+    bit [31:0] misses[$];
+    bit [31:0] filler[$];
+    bit [21:0] hit_page;
+    bit [21:0] pool_page;
+    bit [21:0] miss_page;
+    bit [21:0] fill_page;
+    longint id;
+    longint latency[4];
+    longint worst;
+    longint first;
+    longint start_count;
+    longint rate;
+    longint beats_before;
+    bit [31:0] merged;
+
+    cycle_limit = 150000;
+    set_map_base(random_base());
+    dram.interleave = 1;
+    hit_page = 22'h001000 + 22'($urandom_range(4095));
+    pool_page = hit_page + 22'd16;
+    miss_page = hit_page + 22'd32;
+    fill_page = hit_page + 22'd48;
+
+    // Load the hit set
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        for (int sub = 0; sub < 4; sub++) begin
+          hits.push_back(lba_at(bank, index, hit_page, sub));
+          void'(update(hits[hits.size() - 1]));
+        end
+      end
+    end
+    wait_quiet();
+
+    // Measure hit latency per bank
+    worst = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      id = lookup(hits[16 * bank + $urandom_range(15)]);
+      wait_done(id);
+      latency[bank] = board.latency_of[id];
+      if (board.status_of[id] != ST_HIT) begin
+        fail($sformatf("latency probe in bank %0d answered %s", bank, status_name(board.status_of[id])));
+      end
+      if (latency[bank] > worst) begin
+        worst = latency[bank];
+      end
+      cycles(16);
+    end
+    note($sformatf("hit latency per bank: %0d %0d %0d %0d cycles", latency[0], latency[1], latency[2], latency[3]));
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (latency[bank] != 10) begin
+        fail($sformatf("hit latency in bank %0d is %0d cycles, the interface gives 10", bank, latency[bank]));
+      end
+    end
+
+    // Measure hit throughput
+    first = board.accepted_total;
+    for (int n = 0; n < 1300; n++) begin
+      void'(lookup(hits[16 * (n % 4) + (n / 4) % 16]));
+    end
+    while (board.accepted_total < first + 100) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    start_count = board.accepted_total;
+    cycles(1000);
+    @(negedge clk);
+    rate = board.accepted_total - start_count;
+    $display("FIGURE hit_requests_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("%0d hits accepted in 1,000 cycles, the interface gives one per cycle", rate));
+    end
+    wait_quiet();
+
+    // Run mixed traffic
+    pool = make_pool(8, 3, pool_page, 2);
+    misses = make_pool(40, 2, miss_page, 2);
+    foreach (hits[i]) begin
+      pool.push_back(hits[i]);
+    end
+    monitor.ready_mode = monitor.READY_RANDOM;
+    monitor.ready_percent = 85;
+    random_traffic(4000, pool, misses, 40, 30, 15, 12, 3);
+    wait_quiet();
+    monitor.ready_mode = monitor.READY_ALWAYS;
+    note("mixed traffic done");
+
+    // Stream hits during merges
+    set_pause(1);
+    filler = make_pool(20, 2, fill_page, 3);
+    foreach (filler[i]) begin
+      void'(update(filler[i]));
+    end
+    wait_quiet();
+    clear_counters();
+    first = board.accepted_total;
+    for (int n = 0; n < 2600; n++) begin
+      void'(lookup(hits[16 * (n % 4) + (n / 4) % 16]));
+    end
+    while (board.accepted_total < first + 50) begin
+      @(negedge clk);
+    end
+    set_pause(0);
+    beats_before = dram.write_beats;
+    @(negedge clk);
+    start_count = board.accepted_total;
+    cycles(1000);
+    @(negedge clk);
+    rate = board.accepted_total - start_count;
+    $display("FIGURE hit_requests_per_kcycle_merging %0d", rate);
+    note($sformatf("%0d DRAM write beats during the window", dram.write_beats - beats_before));
+    if (dram.write_beats == beats_before) begin
+      fail("no merge wrote DRAM while hits streamed");
+    end
+    wait_quiet();
+    reg_read(REG_CNT_MERGED, merged);
+    for (int waited = 0; merged < 2 && waited < 60; waited++) begin
+      cycles(200);
+      reg_read(REG_CNT_MERGED, merged);
+    end
+    if (merged < 2) begin
+      fail($sformatf("only %0d buckets merged while hits streamed", merged));
+    end
+
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ordering on one LBA, bucket and page
+
+  task automatic run_ordering();
+    bit [31:0] one;
+    bit [31:0] same_bucket[$];
+    bit [31:0] page_lbas[$];
+    bit [31:0] kill_lbas[$];
+    bit [21:0] base_page;
+    bit [31:0] lba;
+    longint reloc_id;
+    longint update_id;
+    longint gap;
+    bit [2:0] status;
+    longint first_applied;
+    longint last_killed;
+    int kills;
+    int applies;
+    int pick;
+    int bank;
+    int index;
+
+    cycle_limit = 250000;
+    set_map_base(random_base());
+    dram.interleave = 1;
+    base_page = 22'h002000 + 22'($urandom_range(4095));
+
+    // Mix operations on one LBA
+    one = lba_at($urandom_range(3), $urandom_range(63), base_page, $urandom_range(3));
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 60; n++) begin
+        pick = $urandom_range(99);
+        if (pick < 35) begin
+          void'(lookup(one, ($urandom_range(4) == 0) ? $urandom_range(20) : 0));
+        end
+        else if (pick < 65) begin
+          void'(update(one, ($urandom_range(4) == 0) ? $urandom_range(20) : 0));
+        end
+        else begin
+          void'(relocate(one, pick < 88, ($urandom_range(4) == 0) ? $urandom_range(40) : 0));
+        end
+      end
+      wait_quiet();
+      flush_all(1);
+    end
+    note("one LBA done");
+
+    // Mix operations on one bucket
+    bank = $urandom_range(3);
+    index = $urandom_range(63);
+    for (int page = 0; page < 2; page++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        same_bucket.push_back(lba_at(bank, index, base_page + 22'd8 + 22'(page), sub));
+      end
+    end
+    set_threshold(1);
+    for (int n = 0; n < 300; n++) begin
+      lba = same_bucket[$urandom_range(same_bucket.size() - 1)];
+      pick = $urandom_range(99);
+      if (pick < 40) begin
+        void'(lookup(lba));
+      end
+      else if (pick < 75) begin
+        void'(update(lba));
+      end
+      else begin
+        void'(relocate(lba, pick < 92));
+      end
+    end
+    wait_quiet();
+    set_threshold(2);
+    note("one bucket done");
+
+    // A lookup that missed must not see a later delta merged under its miss read.
+    dram.miss_latency_min = 500;
+    dram.miss_latency_max = 600;
+    dram.read_latency_min = 2;
+    dram.read_latency_max = 6;
+    dram.write_latency_min = 2;
+    dram.write_latency_max = 6;
+    for (int n = 0; n < 4; n++) begin
+      lba = lba_at(n % 4, 20 + n, base_page + 22'd16, $urandom_range(3));
+      void'(lookup(lba));
+      void'(update(lba, 1));
+      cycles(1);
+      model.flush_started();
+      reg_write(REG_CTRL, 32'h1);
+      wait_quiet();
+      wait_status(STATUS_FLUSH_BUSY, 0, 40000, "flush under a miss read");
+    end
+    flush_all(1);
+    dram.miss_latency_min = -1;
+
+    // Merge one page from two buckets
+    dram.read_ahead = 1;
+    dram.read_latency_min = 2;
+    dram.read_latency_max = 10;
+    dram.write_latency_min = 60;
+    dram.write_latency_max = 160;
+    for (int index2 = 30; index2 < 34; index2++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        page_lbas.push_back(lba_at($urandom_range(3), index2, base_page + 22'd24, sub));
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (page_lbas[i]) begin
+        void'(update(page_lbas[i]));
+      end
+      for (int n = 0; n < 16; n++) begin
+        void'(lookup(lba_at($urandom_range(3), 36 + $urandom_range(3), base_page + 22'd24, $urandom_range(3))));
+      end
+      flush_all(1);
+    end
+    dram.read_ahead = 0;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 40;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 40;
+    note("one page done");
+
+    // Follow relocations that read DRAM
+    for (int n = 0; n < 8; n++) begin
+      lba = lba_at(n % 4, 44, base_page + 22'd32, n / 4);
+      void'(relocate(lba, 1));
+      void'(lookup(lba));
+      void'(relocate(lba, n < 4));
+    end
+    wait_quiet();
+
+    // Sweep the kill window
+    set_pause(1);
+    dram.fixed_read_latency = 24;
+    dram.ready_percent = 100;
+    kills = 0;
+    applies = 0;
+    first_applied = -1;
+    last_killed = -1;
+    for (int distance = 0; distance < 64; distance++) begin
+      lba = lba_at(distance % 4, 48 + (distance / 16), base_page + 22'd40, (distance / 4) % 4);
+      reloc_id = relocate(lba, 1);
+      update_id = update(lba, distance);
+      wait_done(update_id);
+      wait_done(reloc_id);
+      status = board.status_of[reloc_id];
+      gap = board.accepted_of[update_id] - board.accepted_of[reloc_id];
+      if (status == ST_KILLED) begin
+        kills++;
+        if (gap > last_killed) begin
+          last_killed = gap;
+        end
+      end
+      else if (status == ST_APPLIED) begin
+        applies++;
+        if (first_applied < 0 || gap < first_applied) begin
+          first_applied = gap;
+        end
+      end
+      void'(lookup(lba));
+      wait_quiet();
+    end
+    dram.fixed_read_latency = -1;
+    dram.ready_percent = 80;
+    note($sformatf("kill window: %0d killed up to a distance of %0d cycles, %0d applied from %0d cycles", kills, last_killed, applies, first_applied));
+    if (kills == 0 || applies == 0) begin
+      fail("the kill sweep did not see both killed and applied relocations");
+    end
+    if (first_applied >= 0 && last_killed >= first_applied) begin
+      fail($sformatf("a relocation was killed at a distance of %0d cycles after one was applied at %0d", last_killed, first_applied));
+    end
+    set_pause(0);
+
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Merges and flushes
+
+  task automatic run_merge_flush();
+    bit [31:0] pool[$];
+    bit [31:0] none[$];
+    bit [31:0] row_lbas[$];
+    bit [31:0] twice;
+    bit [31:0] lba;
+    bit [31:0] parked_lba;
+    bit [31:0] stopped_lba;
+    bit [21:0] base_page;
+    longint stopped_id;
+    longint held_id;
+    longint other_id;
+    int bank;
+    bit [31:0] value;
+
+    cycle_limit = 250000;
+    set_map_base(random_base());
+    dram.read_ahead = 1;
+    dram.interleave = 1;
+    dram.write_latency_min = 20;
+    dram.write_latency_max = 120;
+    base_page = 22'h003000 + 22'($urandom_range(4095));
+
+    // Spread one LBA over rows
+    twice = lba_at(0, 16, base_page, 0);
+    void'(update(twice));
+    for (int sub = 1; sub < 4; sub++) begin
+      void'(update(lba_at(0, 16, base_page + 22'd1, sub)));
+    end
+    void'(update(lba_at(0, 16, base_page + 22'd2, 1)));
+    void'(update(twice));
+    void'(lookup(twice));
+
+    // Fill and merge buckets
+    pool = make_pool(16, 2, base_page, 3);
+    random_traffic(800, pool, none, 35, 45, 20, 0, 0);
+    wait_quiet();
+    flush_all(1);
+    note("threshold merges done");
+
+    // Park an insert and stop the bank
+    set_pause(1);
+    clear_counters();
+    bank = $urandom_range(3);
+    for (int page = 0; page < model.runs; page++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        row_lbas.push_back(lba_at(bank, 24, base_page + 22'd8 + 22'(page), sub));
+        row_lbas.push_back(lba_at(bank, 26, base_page + 22'd8 + 22'(page), sub));
+      end
+    end
+    foreach (row_lbas[i]) begin
+      void'(update(row_lbas[i]));
+    end
+    wait_quiet();
+    parked_lba = lba_at(bank, 24, base_page + 22'd8 + 22'(model.runs), 0);
+    stopped_lba = lba_at(bank, 26, base_page + 22'd8 + 22'(model.runs), 1);
+    if (!model.would_park(parked_lba)) begin
+      fail("bench: the bucket should be out of rows");
+    end
+    void'(update(parked_lba));
+    wait_quiet();
+    expect_reg(REG_CNT_PARK, 32'd1, "one insert parked");
+    void'(lookup(parked_lba));
+    stopped_id = update(stopped_lba);
+    held_id = lookup(lba_at(bank, 25, base_page + 22'd12, 0), 2);
+    other_id = lookup(lba_at((bank + 1) % 4, 24, base_page + 22'd12, 0), 1);
+    wait_done(other_id);
+    cycles(300);
+    if (board.answered(stopped_id) || board.answered(held_id)) begin
+      fail("a request behind a stopped bank was answered while merges were paused");
+    end
+    expect_reg(REG_CNT_PARK, 32'd1, "a second insert stops the bank without parking");
+    for (int n = 0; n < 12; n++) begin
+      void'(lookup(lba_at(bank, 28 + n % 4, base_page + 22'd12, n / 4)));
+    end
+    cycles(40);
+
+    // Flush over the parked insert
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    merge_pause = 0;
+    model.set_pause(0);
+    wait_status(STATUS_FLUSH_BUSY, 0, 100000, "flush over a parked insert");
+    wait_quiet();
+    model.flush_done();
+    wait_dram_quiet();
+    check_map();
+    value = dram.read_word(model.map_address(parked_lba));
+    if (value != shadow[parked_lba]) begin
+      fail($sformatf("parked update of LBA %08h not in DRAM after the flush (%08h)", parked_lba, value));
+    end
+    note("flush over a parked insert done");
+
+    // Flush under traffic
+    for (int n = 0; n < 40; n++) begin
+      void'(update(pool[$urandom_range(pool.size() - 1)], 1));
+    end
+    cycles(20);
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h1);
+    for (int n = 0; n < 60; n++) begin
+      lba = pool[$urandom_range(pool.size() - 1)];
+      if ($urandom_range(1) == 0) begin
+        void'(update(lba, 2));
+      end
+      else begin
+        void'(lookup(lba));
+      end
+    end
+    wait_quiet();
+    wait_status(STATUS_FLUSH_BUSY, 0, 100000, "flush under traffic");
+
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // First park under random updates
+
+  task automatic run_park();
+    bit [31:0] written[$];
+    bit [31:0] lba;
+    bit [31:0] parked_lba;
+    longint id;
+    int total;
+    int bank;
+    int bucket;
+
+    cycle_limit = 60000;
+    set_map_base(random_base());
+    set_pause(1);
+    forever begin
+      lba = $urandom;
+      if (model.would_park(lba)) begin
+        break;
+      end
+      void'(update(lba));
+      written.push_back(lba);
+      while (!driver.idle()) begin
+        @(posedge clk);
+      end
+      if (written.size() > 20000) begin
+        fail("bench: no park after 20,000 updates");
+        break;
+      end
+    end
+    wait_quiet();
+    expect_reg(REG_CNT_PARK, 32'd0, "no park before the predicted one");
+    total = 0;
+    for (int b = 0; b < 4; b++) begin
+      total += model.held(b);
+    end
+    note($sformatf("first park after %0d random updates; deltas held per bank: %0d %0d %0d %0d of %0d",
+                   written.size(), model.held(0), model.held(1), model.held(2), model.held(3), 256 * model.runs));
+    $display("FIGURE deltas_held_at_first_park %0d", total);
+
+    parked_lba = lba;
+    id = update(parked_lba);
+    wait_done(id);
+    expect_reg(REG_CNT_PARK, 32'd1, "the predicted park");
+
+    // Read back the journal
+    bank = bank_of(parked_lba);
+    bucket = bucket_of(parked_lba);
+    foreach (written[i]) begin
+      if (i % 4 == 0 && !(bank_of(written[i]) == bank && bucket_of(written[i]) == bucket)) begin
+        void'(lookup(written[i]));
+      end
+    end
+    wait_quiet();
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // ECC injection
+
+  task automatic inject(int bank, bit [1:0] flip, int bit0, int bit1);
+    bit [31:0] status;
+    reg_write(REG_ECC_INJECT, {10'd0, 2'(bank), 2'b00, flip, 2'b00, 6'(bit1), 2'b00, 6'(bit0)});
+    model.arm_inject(bank, flip, 6'(bit0), 6'(bit1));
+    read_status(status);
+    if (!status[STATUS_INJECT_ARMED]) begin
+      fail("STATUS.inject_armed low after an injection was armed");
+    end
+  endtask
+
+  task automatic expect_disarmed();
+    bit [31:0] status;
+    read_status(status);
+    if (status[STATUS_INJECT_ARMED]) begin
+      fail("STATUS.inject_armed still high after the insert");
+    end
+  endtask
+
+  task automatic expect_drop(int bank, int bucket);
+    bit [31:0] log;
+    drop_t drop;
+    bit found;
+    reg_read(REG_ECC_DROP_LOG, log);
+    found = 0;
+    foreach (model.last_drops[i]) begin
+      drop = model.last_drops[i];
+      if (log[31] && log[1:0] == 2'(drop.bank) && log[7:2] == 6'(drop.bucket) && log[13:12] == 2'(drop.slot)
+          && (drop.run < 0 || log[10:8] == 3'(drop.run))) begin
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("ECC_DROP_LOG reads %08h, expected bank %0d bucket %0d run %0d slot %0d", log, model.last_drops.size() > 0 ? model.last_drops[0].bank : -1,
+                     model.last_drops.size() > 0 ? model.last_drops[0].bucket : -1, model.last_drops.size() > 0 ? model.last_drops[0].run : -1,
+                     model.last_drops.size() > 0 ? model.last_drops[0].slot : -1));
+    end
+  endtask
+
+  task automatic run_ecc();
+    bit [21:0] base_page;
+    bit [31:0] a;
+    bit [31:0] c;
+    bit [31:0] d;
+
+    bit [31:0] status;
+    bit [31:0] older_value;
+    bit [23:0] tag;
+    int bank;
+    int index;
+    int bits[6];
+    int bit0;
+    int bit1;
+    longint id;
+
+    cycle_limit = 120000;
+    set_map_base(random_base());
+    base_page = 22'h004000 + 22'($urandom_range(4095));
+    set_pause(1);
+    bits = '{0, 13, 31, 40, 56, 63};
+
+    // Inject single-bit errors
+    for (int n = 0; n < 6; n++) begin
+      bank = n % 4;
+      index = n;
+      a = lba_at(bank, index, base_page, 0);
+      c = lba_at(bank, index, base_page, 2);
+      inject(bank, 2'b01, bits[n], 0);
+      void'(update(a));
+      wait_quiet();
+      expect_disarmed();
+      void'(lookup(a));
+      void'(lookup(a));
+      void'(lookup(c));
+      if (n < 5) begin
+        void'(update(c));
+        void'(lookup(a));
+      end
+      wait_quiet();
+    end
+    expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), "CNT_ECC_CORRECTED after single-bit errors");
+    note($sformatf("%0d corrected reads", model.corrected_reads));
+
+    // Inject two errors and look up aliases
+    bank = $urandom_range(3);
+    index = 10;
+    a = lba_at(bank, index, base_page + 22'd1, 1);
+    c = lba_at(bank, index, base_page + 22'd1, 3);
+    void'(update(lba_at(bank, index, base_page + 22'd1, 0)));
+    wait_quiet();
+    bit0 = 32 + $urandom_range(23);
+    bit1 = 32 + (bit0 - 32 + 1 + $urandom_range(22)) % 24;
+    inject(bank, 2'b11, bit0, bit1);
+    void'(update(a));
+    wait_quiet();
+    expect_disarmed();
+    void'(lookup(a));
+    void'(update(c));
+    void'(lookup(a));
+    void'(lookup(c));
+    tag = a[31:8];
+    for (int i = 0; i < 24; i++) begin
+      void'(lookup(lba_from(bank, index, tag ^ (24'd1 << i))));
+      for (int j = i + 1; j < 24; j++) begin
+        void'(lookup(lba_from(bank, index, tag ^ (24'd1 << i) ^ (24'd1 << j))));
+      end
+    end
+    void'(lookup(lba_from(bank, index, tag) ^ 32'h0000_0001));
+    wait_quiet();
+    flush_all(1);
+    expect_drop(bank, index);
+    read_status(status);
+    if (!status[STATUS_ECC_DROP]) begin
+      fail("STATUS.ecc_drop low after a merge dropped an entry");
+    end
+    reg_write(REG_STATUS, 32'(1 << STATUS_ECC_DROP));
+    read_status(status);
+    if (status[STATUS_ECC_DROP]) begin
+      fail("STATUS.ecc_drop not cleared by writing one");
+    end
+    void'(lookup(a));
+    void'(lookup(c));
+    wait_quiet();
+    note("aliased entry done");
+
+    // Corrupt the newest delta
+    set_pause(1);
+    bank = $urandom_range(3);
+    index = 20;
+    d = lba_at(bank, index, base_page + 22'd2, 0);
+    void'(update(d));
+    for (int sub = 1; sub < 4; sub++) begin
+      void'(update(lba_at(bank, index, base_page + 22'd2, sub)));
+    end
+    void'(update(lba_at(bank, index, base_page + 22'd3, 0)));
+    wait_quiet();
+    older_value = shadow[d];
+    inject(bank, 2'b11, $urandom_range(31), 57 + $urandom_range(6));
+    void'(update(d));
+    wait_quiet();
+    expect_disarmed();
+    void'(lookup(d));
+    id = send(OP_RELOCATION, d, new_ppa(), older_value);
+    void'(send(OP_RELOCATION, d, new_ppa(), shadow[d]));
+    void'(lookup(lba_at(bank, index, base_page + 22'd3, 0)));
+    void'(lookup(lba_at(bank, index, base_page + 22'd2, 2)));
+    void'(lookup(lba_at(bank, index, base_page + 22'd3, 2)));
+    wait_quiet();
+    shadow[d] = older_value;
+    expect_reg(REG_CNT_ECC_DROPPED, 32'(model.dropped), "CNT_ECC_DROPPED before the second merge");
+    flush_all(1);
+    expect_drop(bank, index);
+    expect_reg(REG_CNT_ECC_DROPPED, 32'(model.dropped), "CNT_ECC_DROPPED");
+    void'(lookup(d));
+    wait_quiet();
+    if (dram.read_word(model.map_address(d)) != older_value) begin
+      fail("the older good delta did not reach DRAM under the uncorrectable one");
+    end
+
+    // Merge again after a drop
+    for (int n = 0; n < 8; n++) begin
+      void'(update(lba_at(n % 4, 30, base_page + 22'd4, n / 4)));
+    end
+    expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), "CNT_ECC_CORRECTED at the end");
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // DRAM error responses
+
+  task automatic run_dram_error();
+    bit [21:0] base_page;
+    bit [31:0] x;
+    bit [31:0] y;
+    bit [31:0] lba;
+    bit [31:0] status;
+    bit [31:0] log;
+    bit [39:0] page_address;
+    longint bursts;
+    longint starts;
+
+    cycle_limit = 200000;
+    set_map_base(random_base());
+    base_page = 22'h005000 + 22'($urandom_range(4095));
+
+    // Fail miss reads
+    x = lba_at(1, 3, base_page, 0);
+    y = lba_at(2, 5, base_page, 1);
+    dram.fail_miss_read(model.map_address(x), 1);
+    model.add_miss_error(x);
+    dram.fail_miss_read(model.map_address(y), 1);
+    model.add_miss_error(y);
+    void'(lookup(x));
+    void'(relocate(y, 1));
+    wait_quiet();
+    shadow.delete(y);
+    void'(lookup(y));
+    void'(lookup(x));
+    wait_quiet();
+    read_status(status);
+    if (!status[STATUS_DRAM_ERROR]) begin
+      fail("STATUS.dram_error low after an error response");
+    end
+    reg_write(REG_STATUS, 32'(1 << STATUS_DRAM_ERROR));
+    read_status(status);
+    if (status[STATUS_DRAM_ERROR]) begin
+      fail("STATUS.dram_error not cleared by writing one");
+    end
+
+    // Fail a page read RETRY_LIMIT times
+    expect_reg(REG_RETRY_LIMIT, 32'd3, "RETRY_LIMIT reset value");
+    for (int sub = 0; sub < 4; sub++) begin
+      void'(update(lba_at(sub, 8, base_page + 22'd1, sub)));
+    end
+    page_address = model.map_address(lba_at(0, 8, base_page + 22'd1, 0));
+    dram.fail_page_read(page_address, 3, 3);
+    flush_all(1);
+    read_status(status);
+    if (status[STATUS_MERGE_FAULT]) begin
+      fail("merge_fault after three failed reads with RETRY_LIMIT 3");
+    end
+    if (!status[STATUS_DRAM_ERROR]) begin
+      fail("STATUS.dram_error low after page read errors");
+    end
+    note("page read retried");
+
+    // Fail a page write once
+    for (int sub = 0; sub < 4; sub++) begin
+      void'(update(lba_at(sub, 9, base_page + 22'd2, sub)));
+    end
+    page_address = model.map_address(lba_at(0, 9, base_page + 22'd2, 0));
+    dram.fail_page_write(page_address, 5, 1);
+    flush_all(1);
+    read_status(status);
+    if (status[STATUS_MERGE_FAULT]) begin
+      fail("merge_fault after one failed write");
+    end
+    note("page write retried");
+
+    // Fail a page read until the merger stops
+    reg_write(REG_RETRY_LIMIT, 32'd1);
+    for (int sub = 0; sub < 4; sub++) begin
+      lba = lba_at(sub, 11, base_page + 22'd3, sub);
+      void'(update(lba));
+    end
+    wait_quiet();
+    page_address = model.map_address(lba);
+    dram.fail_page_read(page_address, 0, 2);
+    bursts = dram.write_bursts;
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    wait_status(STATUS_MERGE_FAULT, 1, 20000, "merge_fault after two failed reads with RETRY_LIMIT 1");
+    expect_reg(REG_FAULT_LOG, {10'd0, page_of(lba)}, "FAULT_LOG", 32'h003F_FFFF);
+    read_status(status);
+    if (!status[STATUS_FLUSH_BUSY]) begin
+      fail("flush_busy fell although the merger stopped");
+    end
+
+    // Use the journal with the merger stopped
+    for (int sub = 0; sub < 4; sub++) begin
+      void'(lookup(lba_at(sub, 11, base_page + 22'd3, sub)));
+      void'(lookup(lba_at(sub, 12, base_page + 22'd4, sub)));
+    end
+    for (int n = 0; n < 12; n++) begin
+      void'(update(lba_at(0, 13, base_page + 22'd5 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    cycles(2000);
+    if (dram.write_bursts != bursts) begin
+      fail("DRAM written after the merger stopped");
+    end
+
+    // Clear the fault by a core reset
+    core_reset(10);
+    shadow.delete();
+    wait_status(STATUS_INIT_BUSY, 0, 400, "init after core reset");
+    read_status(status);
+    if (status[STATUS_MERGE_FAULT] || status[STATUS_DRAM_ERROR]) begin
+      fail($sformatf("STATUS %08h after a core reset still holds merge_fault or dram_error", status));
+    end
+    resync_after_reset();
+
+    // Fail a page write until the merger stops
+    reg_write(REG_RETRY_LIMIT, 32'd0);
+    for (int sub = 0; sub < 4; sub++) begin
+      lba = lba_at(sub, 14, base_page + 22'd8, sub);
+      void'(update(lba));
+    end
+    wait_quiet();
+    page_address = model.map_address(lba);
+    dram.fail_page_write(page_address, 2, 1);
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    wait_status(STATUS_MERGE_FAULT, 1, 20000, "merge_fault after a failed write with RETRY_LIMIT 0");
+    expect_reg(REG_FAULT_LOG, {10'd0, page_of(lba)}, "FAULT_LOG after a failed write", 32'h003F_FFFF);
+    core_reset(10);
+    shadow.delete();
+    wait_status(STATUS_INIT_BUSY, 0, 400, "init after core reset");
+    resync_after_reset();
+
+    // Merge again
+    reg_write(REG_RETRY_LIMIT, 32'd3);
+    for (int sub = 0; sub < 4; sub++) begin
+      void'(update(lba_at(sub, 15, base_page + 22'd9, sub)));
+    end
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Back-pressure on rsp_ready
+
+  task automatic run_backpressure();
+    bit [31:0] pool[$];
+    bit [31:0] misses[$];
+    bit [21:0] base_page;
+
+    cycle_limit = 150000;
+    set_map_base(random_base());
+    base_page = 22'h006000 + 22'($urandom_range(4095));
+    pool = make_pool(28, 2, base_page, 2);
+    misses = make_pool(50, 2, base_page + 22'd4, 2);
+    dram.read_latency_min = 20;
+    dram.read_latency_max = 120;
+    dram.interleave = 1;
+
+    monitor.ready_mode = monitor.READY_STRETCHES;
+    random_traffic(2500, pool, misses, 40, 25, 15, 17, 3);
+    wait_quiet();
+    note($sformatf("%0d cycles with %0d requests held and req_ready low", monitor.full_cycles, SLOTS_IN_BLOCK));
+    if (monitor.full_cycles == 0) begin
+      fail("the response queue never filled under back-pressure");
+    end
+
+    monitor.ready_mode = monitor.READY_RANDOM;
+    monitor.ready_percent = 30;
+    random_traffic(1200, pool, misses, 40, 25, 15, 17, 3);
+    wait_quiet();
+    monitor.ready_mode = monitor.READY_ALWAYS;
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset during a page write
+
+  bit poll_stop = 0;
+  int poll_reads = 0;
+
+  task automatic poll_id();
+    bit [31:0] id;
+    bit ok;
+    while (!poll_stop) begin
+      csr.read(REG_ID, id, ok);
+      if (ok && id[31:16] != 16'h4C32) begin
+        fail($sformatf("ID read %08h during a core reset", id));
+      end
+      poll_reads++;
+    end
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] pool[$];
+    bit [31:0] misses[$];
+    bit [21:0] base_page;
+    bit [31:0] fresh;
+    bit [31:0] other;
+    bit [31:0] status;
+    int waited;
+    longint first_id;
+    longint withdrawn[$];
+    longint reads_before;
+
+    cycle_limit = 150000;
+    set_map_base(random_base());
+    base_page = 22'h007000 + 22'($urandom_range(4095));
+    pool = make_pool(32, 2, base_page, 2);
+    misses = make_pool(52, 2, base_page + 22'd4, 2);
+    dram.read_latency_min = 30;
+    dram.read_latency_max = 80;
+    dram.ready_percent = 60;
+
+    // Write map words to DRAM
+    foreach (pool[i]) begin
+      void'(update(pool[i]));
+    end
+    flush_all(1);
+    foreach (pool[i]) begin
+      void'(update(pool[i]));
+    end
+    wait_quiet();
+
+    // Start a flush under traffic
+    poll_stop = 0;
+    poll_reads = 0;
+    fork
+      poll_id();
+    join_none
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    random_traffic(30, pool, misses, 50, 10, 10, 30, 0);
+    waited = 0;
+    while (dram.write_bursts == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int n = 0; n < 6; n++) begin
+      void'(lookup(misses[$urandom_range(misses.size() - 1)]));
+    end
+
+    // Wait for a miss read in flight and a write burst half sent
+    waited = 0;
+    while (dram.miss_reads_open() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (!dram.burst_open() && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!dram.burst_open()) begin
+      fail("no page write burst to cut");
+    end
+    reads_before = poll_reads;
+    note($sformatf("core reset during a write burst, %0d miss reads in flight", dram.miss_reads_open()));
+    @(negedge clk);
+    rst_n = 0;
+    driver.discard(withdrawn);
+    board.withdraw(withdrawn);
+    cycles(3);
+    fresh = lba_at(1, 60, base_page + 22'd8, 0);
+    other = lba_at(2, 61, base_page + 22'd8, 1);
+    first_id = update(fresh);
+    void'(lookup(fresh));
+    void'(lookup(other));
+    cycles(9);
+    @(negedge clk);
+    rst_n = 1;
+    reset_cycle = bench_log_pkg::cycle;
+
+    // Check the first request after reset
+    read_status(status);
+    if (!status[STATUS_INIT_BUSY]) begin
+      fail("STATUS.init_busy low while the journal is cleared");
+    end
+    wait_done(first_id);
+    note($sformatf("req_ready rose %0d cycles after the reset ended", monitor.first_ready - reset_cycle));
+    if (monitor.first_ready - reset_cycle < 64) begin
+      fail("req_ready high before the banks could clear their 64 rows");
+    end
+    if (!board.accepted_of.exists(first_id) || board.accepted_of[first_id] != monitor.first_ready) begin
+      fail("the first request after the core reset was not accepted in the first cycle of req_ready");
+    end
+    wait_quiet();
+    poll_stop = 1;
+    if (poll_reads <= reads_before) begin
+      fail("no register read finished across the core reset");
+    end
+    resync_after_reset();
+    check_counters(0, 0, 1, 0, 0);
+
+    // Resume traffic
+    random_traffic(400, pool, misses, 40, 30, 15, 12, 3);
+    wait_quiet();
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register reset under traffic
+
+  task automatic run_reset_csr();
+    bit [31:0] pool[$];
+    bit [31:0] misses[$];
+    bit [21:0] base_page;
+    bit [31:0] data;
+    bit ok;
+    bit dropped;
+    longint edges_before;
+
+    cycle_limit = 150000;
+    base_page = 22'h008000 + 22'($urandom_range(4095));
+    pool = make_pool(36, 2, base_page, 2);
+    misses = make_pool(54, 2, base_page + 22'd4, 2);
+    reg_write(REG_FULL_THRESHOLD, 32'd3);
+    model.set_threshold(3);
+    reg_write(REG_RETRY_LIMIT, 32'd7);
+
+    fork
+      random_traffic(600, pool, misses, 40, 30, 15, 12, 3);
+    join_none
+    cycles(200);
+
+    // Reset registers during a write
+    dropped = 0;
+    fork
+      begin
+        csr.write(REG_RETRY_LIMIT, 32'd9, 4'hF, ok);
+        dropped = !ok;
+      end
+    join_none
+    csr.wait_edge();
+    @(negedge clk);
+    while (!csr_phase) begin
+      @(negedge clk);
+    end
+    csr_rst_n = 0;
+    model.set_threshold(2);
+    model.set_pause(0);
+    merge_pause = 0;
+    edges_before = csr.edges;
+    cycles(8);
+    @(negedge clk);
+    while (!csr_phase) begin
+      @(negedge clk);
+    end
+    csr_rst_n = 1;
+    if (dropped) begin
+      note($sformatf("register reset over %0d csr_clk edges dropped the write in flight", csr.edges - edges_before));
+    end
+    else begin
+      note($sformatf("register reset over %0d csr_clk edges after the write in flight finished", csr.edges - edges_before));
+    end
+
+    // Read registers right after reset
+    edges_before = csr.edges;
+    expect_reg(REG_RETRY_LIMIT, 32'd3, "RETRY_LIMIT after a register reset");
+    note($sformatf("first register read took %0d csr_clk edges", csr.edges - edges_before));
+    expect_reg(REG_FULL_THRESHOLD, 32'd2, "FULL_THRESHOLD after a register reset");
+    expect_reg(REG_CTRL, 32'd0, "CTRL after a register reset");
+    expect_reg(REG_MAP_BASE_LO, 32'd0, "MAP_BASE_LO after a register reset");
+
+    // Check traffic and counters
+    wait_quiet();
+    check_counters(0, 0, 0, 0);
+    random_traffic(300, pool, misses, 40, 30, 15, 12, 3);
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Event counters
+
+  task automatic run_counters();
+    bit [31:0] pool[$];
+    bit [31:0] misses[$];
+    bit [31:0] lba;
+    bit [21:0] base_page;
+    bit [31:0] value;
+    int bank;
+
+    cycle_limit = 150000;
+    set_map_base(random_base());
+    base_page = 22'h009000 + 22'($urandom_range(4095));
+    pool = make_pool(40, 3, base_page, 2);
+    misses = make_pool(56, 2, base_page + 22'd4, 2);
+    dram.interleave = 1;
+
+    // Run traffic with every status
+    random_traffic(2500, pool, misses, 40, 30, 15, 12, 3);
+    for (int n = 0; n < 24; n++) begin
+      lba = misses[$urandom_range(misses.size() - 1)];
+      void'(relocate(lba, 1));
+      void'(update(lba, $urandom_range(40)));
+    end
+    flush_all(1);
+    check_counters(0, 0, 0, 0);
+
+    // Clear the counters
+    clear_counters();
+    check_counters(1, 0, 1, 0);
+
+    // Count merges and page writes
+    for (int n = 0; n < 5; n++) begin
+      void'(update(lba_at($urandom_range(3), 58 + n, base_page + 22'd8 + 22'(n), $urandom_range(3))));
+    end
+    flush_all(1);
+    check_counters(1, 5, 1, 0);
+
+    // Count one park
+    set_pause(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 4 * model.runs; n++) begin
+      void'(update(lba_at(bank, 63, base_page + 22'd16 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    void'(update(lba_at(bank, 63, base_page + 22'd16 + 22'(model.runs), 0)));
+    wait_quiet();
+    reg_read(REG_CNT_PARK, value);
+    if (value != 1) begin
+      fail($sformatf("CNT_PARK reads %0d after one park", value));
+    end
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register map and FULL_THRESHOLD limits
+
+  task automatic run_threshold();
+    bit [21:0] base_page;
+    bit [31:0] data;
+    bit [31:0] merged;
+    bit [11:0] unmapped[4];
+    longint bursts;
+    int clamped;
+    int bank;
+    bit ok;
+
+    cycle_limit = 150000;
+    base_page = 22'h00A000 + 22'($urandom_range(4095));
+
+    // Check reset values
+    expect_reg(REG_CTRL, 32'd0, "CTRL reset value");
+    expect_reg(REG_STATUS, 32'd0, "STATUS reset value");
+    expect_reg(REG_FULL_THRESHOLD, 32'd2, "FULL_THRESHOLD reset value");
+    expect_reg(REG_RETRY_LIMIT, 32'd3, "RETRY_LIMIT reset value");
+    expect_reg(REG_MAP_BASE_LO, 32'd0, "MAP_BASE_LO reset value");
+    expect_reg(REG_MAP_BASE_HI, 32'd0, "MAP_BASE_HI reset value");
+    expect_reg(REG_ECC_INJECT, 32'd0, "ECC_INJECT reset value");
+    expect_reg(REG_ECC_DROP_LOG, 32'd0, "ECC_DROP_LOG reset value");
+    expect_reg(REG_FAULT_LOG, 32'd0, "FAULT_LOG reset value");
+    for (bit [11:0] address = REG_CNT_LOOKUP; address <= REG_CNT_PARK; address += 4) begin
+      expect_reg(address, 32'd0, "counter after reset");
+    end
+    unmapped = '{12'h028, 12'h03C, 12'h078, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 32'd0, "unmapped address");
+    end
+    reg_write(REG_ID, 32'h1234_5678);
+    expect_reg(REG_ID, {16'h4C32, 12'd0, 4'(model.runs)}, "ID after a write", 32'hFFFF_000F);
+
+    // Check writable bits and strobes
+    reg_write(REG_MAP_BASE_LO, 32'hFFFF_FFFF);
+    expect_reg(REG_MAP_BASE_LO, 32'hFFFF_F000, "MAP_BASE_LO bits");
+    reg_write(REG_MAP_BASE_HI, 32'hFFFF_FFFF);
+    expect_reg(REG_MAP_BASE_HI, 32'h0000_00FF, "MAP_BASE_HI bits");
+    csr.write(REG_MAP_BASE_LO, 32'h0012_3456, 4'b0100, ok);
+    expect_reg(REG_MAP_BASE_LO, 32'hFF12_F000, "MAP_BASE_LO after a write of byte 2");
+    reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFFF);
+    expect_reg(REG_RETRY_LIMIT, 32'h0000_000F, "RETRY_LIMIT bits");
+    csr.write(REG_RETRY_LIMIT, 32'h0000_0005, 4'b1110, ok);
+    expect_reg(REG_RETRY_LIMIT, 32'h0000_000F, "RETRY_LIMIT after a write without byte 0");
+    csr.write(REG_RETRY_LIMIT, 32'hFFFF_FF05, 4'b0001, ok);
+    expect_reg(REG_RETRY_LIMIT, 32'h0000_0005, "RETRY_LIMIT after a write of byte 0");
+    reg_write(REG_RETRY_LIMIT, 32'd3);
+    reg_write(REG_ECC_INJECT, 32'hFFFC_C0C0);
+    expect_reg(REG_ECC_INJECT, 32'h0030_0000, "ECC_INJECT bits without a flip");
+    reg_write(REG_CTRL, 32'h0000_0004);
+    expect_reg(REG_CTRL, 32'h0000_0004, "CTRL.merge_pause");
+    reg_write(REG_CTRL, 32'h0000_0000);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, 32'd0, "STATUS after writing ones");
+    set_map_base(random_base());
+
+    // Check threshold clamping
+    for (int value = 0; value < 9; value++) begin
+      data = (value == 8) ? 32'hFFFF_FFF8 : 32'(value);
+      reg_write(REG_FULL_THRESHOLD, data);
+      clamped = data[2:0];
+      if (clamped < 1) begin
+        clamped = 1;
+      end
+      if (clamped > model.runs - 1) begin
+        clamped = model.runs - 1;
+      end
+      expect_reg(REG_FULL_THRESHOLD, 32'(clamped), $sformatf("FULL_THRESHOLD after writing %08h", data));
+    end
+
+    // Merge at RUNS - 1 sealed rows
+    set_threshold(7);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 4 * (model.runs - 1); n++) begin
+      void'(update(lba_at(bank, 36, base_page + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    bursts = dram.write_bursts;
+    cycles(1500);
+    reg_read(REG_CNT_MERGED, merged);
+    if (dram.write_bursts != bursts || merged != 0) begin
+      fail($sformatf("a bucket merged with %0d sealed rows and FULL_THRESHOLD clamped to %0d", model.runs - 2, model.runs - 1));
+    end
+    void'(update(lba_at(bank, 36, base_page + 22'(model.runs - 1), 0)));
+    wait_quiet();
+    for (int waited = 0; merged < 1 && waited < 40; waited++) begin
+      cycles(200);
+      reg_read(REG_CNT_MERGED, merged);
+    end
+    if (merged != 1) begin
+      fail($sformatf("CNT_MERGED reads %0d after a bucket reached %0d sealed rows", merged, model.runs - 1));
+    end
+
+    // Merge at one sealed row
+    set_threshold(0);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 4; n++) begin
+      void'(update(lba_at(bank, 37, base_page + 22'd8, n)));
+    end
+    wait_quiet();
+    cycles(800);
+    reg_read(REG_CNT_MERGED, merged);
+    if (merged != 1) begin
+      fail("a bucket merged before any row was sealed");
+    end
+    void'(update(lba_at(bank, 37, base_page + 22'd9, 0)));
+    wait_quiet();
+    for (int waited = 0; merged < 2 && waited < 40; waited++) begin
+      cycles(200);
+      reg_read(REG_CNT_MERGED, merged);
+    end
+    if (merged != 2) begin
+      fail($sformatf("CNT_MERGED reads %0d after a bucket sealed one row with FULL_THRESHOLD clamped to 1", merged));
+    end
+    set_threshold(2);
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ordering model counterexamples
+
+  task automatic run_model_traces();
+    bit [21:0] base_page;
+    bit [31:0] lba;
+    bit [31:0] other;
+    bit [31:0] parked_lba;
+    bit [31:0] first_value;
+    bit [31:0] later[$];
+    bit [39:0] page_address;
+    bit seen[int];
+    longint reloc_id;
+    longint update_id;
+    int bank;
+    int offset;
+
+    cycle_limit = 150000;
+    set_map_base(random_base());
+    base_page = 22'h00B000 + 22'($urandom_range(4095));
+
+    // Trace kill_at_dram_return
+    dram.fixed_read_latency = 20;
+    dram.ready_percent = 100;
+    for (int distance = 16; distance < 48; distance++) begin
+      lba = lba_at(distance % 4, 1 + (distance / 16), base_page, (distance / 4) % 4);
+      reloc_id = relocate(lba, 1);
+      update_id = update(lba, distance);
+      void'(lookup(lba, 20));
+      wait_quiet();
+      offset = int'(board.accepted_of[update_id] - dram.last_miss_answer);
+      seen[offset] = 1;
+    end
+    for (int offset2 = -2; offset2 <= 2; offset2++) begin
+      if (!seen.exists(offset2)) begin
+        fail($sformatf("kill_at_dram_return: no update accepted %0d cycles from the DRAM answer", offset2));
+      end
+    end
+    dram.fixed_read_latency = -1;
+    dram.ready_percent = 80;
+    note("trace kill_at_dram_return done");
+
+    // Trace hold_after_miss_only
+    for (int n = 0; n < 4; n++) begin
+      lba = lba_at(n, 4, base_page, n);
+      void'(relocate(lba, 1));
+      void'(lookup(lba));
+      void'(relocate(lba, 1));
+      void'(lookup(lba));
+    end
+    wait_quiet();
+    note("trace hold_after_miss_only done");
+
+    // Trace read_waits_for_write_only
+    flush_all(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 8; n++) begin
+      void'(update(lba_at(bank, 6 + n % 2, base_page + 22'd1, n / 2)));
+    end
+    page_address = model.map_address(lba_at(bank, 6, base_page + 22'd1, 0));
+    dram.read_ahead = 1;
+    dram.write_latency_min = 60;
+    dram.write_latency_max = 90;
+    dram.read_latency_min = 2;
+    dram.read_latency_max = 4;
+    dram.fail_page_write(page_address, 0, 1);
+    flush_all(1);
+    dram.read_ahead = 0;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 40;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 40;
+    note("trace read_waits_for_write_only done");
+
+    // Trace fence_marks_sealed_only
+    set_pause(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 4 * model.runs; n++) begin
+      void'(update(lba_at(bank, 10, base_page + 22'd2 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    parked_lba = lba_at(bank, 10, base_page + 22'd2 + 22'(model.runs), 0);
+    void'(update(parked_lba));
+    wait_quiet();
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h5);
+    reg_write(REG_CTRL, 32'h0);
+    merge_pause = 0;
+    model.set_pause(0);
+    wait_status(STATUS_FLUSH_BUSY, 0, 40000, "flush over a parked insert");
+    if (dram.read_word(model.map_address(parked_lba)) != shadow[parked_lba]) begin
+      fail("fence_marks_sealed_only: the parked update is not in DRAM when flush_busy falls");
+    end
+    model.flush_done();
+    wait_dram_quiet();
+    check_map();
+    note("trace fence_marks_sealed_only done");
+
+    // Trace fence_ignores_relocations
+    dram.miss_latency_min = 80;
+    dram.miss_latency_max = 100;
+    lba = lba_at(2, 12, base_page + 22'd7, 0);
+    void'(relocate(lba, 1));
+    while (!driver.idle()) begin
+      @(posedge clk);
+    end
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush over a relocation waiting for DRAM");
+    if (dram.read_word(model.map_address(lba)) != shadow[lba]) begin
+      fail("fence_ignores_relocations: the relocation's new PPA is not in DRAM when flush_busy falls");
+    end
+    wait_quiet();
+    model.flush_done();
+    wait_dram_quiet();
+    check_map();
+    dram.miss_latency_min = -1;
+    note("trace fence_ignores_relocations done");
+
+    // Trace miss_read_late, with the shortest DRAM latency and with a slow miss read
+    for (int slow = 0; slow < 2; slow++) begin
+      dram.ready_percent = 100;
+      dram.read_latency_min = 0;
+      dram.read_latency_max = 1;
+      dram.write_latency_min = 0;
+      dram.write_latency_max = 1;
+      dram.miss_latency_min = slow ? 500 : -1;
+      dram.miss_latency_max = 600;
+      lba = lba_at(1, 13 + slow, base_page + 22'd8, 2);
+      void'(lookup(lba));
+      void'(update(lba));
+      while (!driver.idle()) begin
+        @(posedge clk);
+      end
+      model.flush_started();
+      reg_write(REG_CTRL, 32'h1);
+      wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush behind a lookup that missed");
+      wait_quiet();
+      model.flush_done();
+    end
+    dram.ready_percent = 80;
+    dram.miss_latency_min = -1;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 40;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 40;
+    note("trace miss_read_late done");
+
+    // Trace match_passes_bad_entry
+    set_pause(1);
+    bank = $urandom_range(3);
+    lba = lba_at(bank, 16, base_page + 22'd9, 0);
+    void'(update(lba));
+    for (int sub = 1; sub < 4; sub++) begin
+      void'(update(lba_at(bank, 16, base_page + 22'd9, sub)));
+    end
+    void'(update(lba_at(bank, 16, base_page + 22'd10, 0)));
+    wait_quiet();
+    first_value = shadow[lba];
+    inject(bank, 2'b11, 3, 44);
+    void'(update(lba));
+    void'(lookup(lba));
+    wait_quiet();
+    shadow[lba] = first_value;
+    flush_all(1);
+    void'(lookup(lba));
+    wait_quiet();
+    expect_drop(bank, 16);
+    note("trace match_passes_bad_entry done");
+
+    // Trace parked_not_checked
+    set_pause(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 4 * model.runs; n++) begin
+      void'(update(lba_at(bank, 18, base_page + 22'd11 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    parked_lba = lba_at(bank, 18, base_page + 22'd11 + 22'(model.runs), 0);
+    void'(update(parked_lba));
+    void'(lookup(parked_lba));
+    void'(update(parked_lba));
+    void'(lookup(parked_lba));
+    cycles(60);
+    set_pause(0);
+    wait_quiet();
+    note("trace parked_not_checked done");
+
+    // Trace retire_from_pulse, as close as the top ports reach
+    bank = $urandom_range(3);
+    for (int n = 0; n < 9; n++) begin
+      void'(update(lba_at(bank, 20, base_page + 22'd16 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    for (int n = 9; n < 14; n++) begin
+      later.push_back(lba_at(bank, 20, base_page + 22'd16 + 22'(n / 4), n % 4));
+      void'(update(later[later.size() - 1], 4));
+    end
+    wait_quiet();
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "merge of a full bucket");
+    foreach (later[i]) begin
+      void'(lookup(later[i]));
+    end
+    wait_quiet();
+    note("trace retire_from_pulse done");
+
+    // Trace fence_early
+    lba = lba_at(3, 22, base_page + 22'd20, 1);
+    void'(update(lba));
+    while (!driver.idle()) begin
+      @(posedge clk);
+    end
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    wait_status(STATUS_FLUSH_BUSY, 0, 20000, "flush right behind an update");
+    if (dram.read_word(model.map_address(lba)) != shadow[lba]) begin
+      fail("fence_early: the update is not in DRAM when flush_busy falls");
+    end
+    wait_quiet();
+    model.flush_done();
+    note("trace fence_early done");
+
+    // Trace merge_behind_stop
+    set_pause(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 9; n++) begin
+      void'(update(lba_at(bank, 24, base_page + 22'd21 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    set_pause(0);
+    for (int n = 0; n < 600; n++) begin
+      void'(lookup(lba_at(bank, 24, base_page + 22'd21 + 22'((n % 9) / 4), (n % 9) % 4)));
+    end
+    wait_quiet();
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "merge under lookups of its bucket");
+    note("trace merge_behind_stop done");
+
+    finish_run(1);
+  endtask
