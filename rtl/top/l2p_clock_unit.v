@@ -16,6 +16,7 @@ module l2p_clock_unit (
   reg  csr_rst_sample_n;
   reg  csr_rst_delayed_n;
   reg  phase;
+  reg  csr_reset_pending;
   wire both_in_reset;
 
   // sample the core reset pin
@@ -41,6 +42,18 @@ module l2p_clock_unit (
     phase <= ~phase & ~both_in_reset;
   end
 
+  // The register block is reset only at the first csr_clk edge after a
+  // reset of both domains ends, so the core stays in reset until that edge
+  // has passed. Otherwise the banks and the merger would run a few cycles on
+  // settings that were never reset.
+  always @(posedge clk) begin
+    if (both_in_reset) begin
+      csr_reset_pending <= 1'b1;
+    end else if (phase) begin
+      csr_reset_pending <= 1'b0;
+    end
+  end
+
   // gate every second core edge
   clock_gate u_csr_gate (
     .clk         (clk),
@@ -50,7 +63,7 @@ module l2p_clock_unit (
   );
 
   assign csr_phase = phase;
-  assign core_rst_n = rst_sample_n;
+  assign core_rst_n = rst_sample_n & ~csr_reset_pending;
   assign csr_domain_rst_n = csr_rst_sample_n;
   assign tracker_rst_n = ~both_in_reset;
 
