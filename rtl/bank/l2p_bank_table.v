@@ -1,0 +1,162 @@
+// Bank run control table
+
+module l2p_bank_table #(
+  parameter RUNS = 4
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // bucket at the head of the request queue
+  input  wire [5:0]  head_bucket,
+  output wire [2:0]  head_oldest,
+  output wire [2:0]  head_sealed,
+
+  // insert in its write slot
+  input  wire        insert_valid,
+  input  wire [5:0]  insert_bucket,
+  input  wire        insert_seal,
+  input  wire        insert_used,
+
+  // side operation in its slot
+  input  wire [63:0] side_select,
+  output wire [2:0]  side_oldest,
+  output wire [2:0]  side_sealed,
+  input  wire        retire_valid,
+  input  wire [2:0]  retire_count,
+  input  wire        land_valid,
+  input  wire        land_reseal,
+
+  // flush fence
+  input  wire        fence,
+
+  // room for held inserts
+  input  wire [5:0]  parked_bucket,
+  output wire        parked_room,
+  input  wire [5:0]  stopped_bucket,
+  output wire        stopped_room,
+
+  // merge offers
+  input  wire [2:0]  full_threshold,
+  input  wire        retire_pending,
+  input  wire [5:0]  retire_bucket,
+  output reg         full_valid,
+  output reg  [5:0]  full_bucket,
+  output wire        flush_pending
+);
+
+  localparam [2:0] RUN_COUNT = RUNS[2:0];
+  localparam [3:0] RUN_WRAP = {1'b0, RUN_COUNT};
+
+  reg  [191:0] oldest;
+  reg  [191:0] sealed;
+  reg  [63:0]  used;
+  reg  [191:0] flush_rows;
+
+  wire         side_used;
+  wire [2:0]   side_rows;
+  wire [3:0]   oldest_sum;
+  wire [2:0]   oldest_new;
+  wire [2:0]   sealed_new;
+  wire         used_new;
+  wire [2:0]   rows_new;
+  wire         side_write;
+  wire         reseal;
+  wire [63:0]  room;
+  wire [63:0]  need;
+  wire         offer_retiring;
+  wire         offer;
+
+  // read the head and side ports
+  assign head_oldest = oldest[head_bucket*3 +: 3];
+  assign head_sealed = sealed[head_bucket*3 +: 3];
+  reg  [2:0]   side_oldest_read;
+  reg  [2:0]   side_sealed_read;
+  reg          side_used_read;
+  reg  [2:0]   side_rows_read;
+  integer      k;
+
+  always @* begin
+    side_oldest_read = 3'd0;
+    side_sealed_read = 3'd0;
+    side_used_read = 1'b0;
+    side_rows_read = 3'd0;
+    for (k = 0; k < 64; k = k + 1) begin
+      side_oldest_read = side_oldest_read | (oldest[k*3 +: 3] & {3{side_select[k]}});
+      side_sealed_read = side_sealed_read | (sealed[k*3 +: 3] & {3{side_select[k]}});
+      side_used_read = side_used_read | (used[k] & side_select[k]);
+      side_rows_read = side_rows_read | (flush_rows[k*3 +: 3] & {3{side_select[k]}});
+    end
+  end
+
+  assign side_oldest = side_oldest_read;
+  assign side_sealed = side_sealed_read;
+  assign side_used = side_used_read;
+  assign side_rows = side_rows_read;
+
+  // form the new state of the side bucket
+  assign reseal = land_valid & land_reseal;
+  assign oldest_sum = {1'b0, side_oldest} + {1'b0, retire_count};
+  assign oldest_new = ~retire_valid ? side_oldest : ((oldest_sum >= RUN_WRAP) ? oldest_sum[2:0] - RUN_COUNT : oldest_sum[2:0]);
+  assign sealed_new = retire_valid ? side_sealed - retire_count : side_sealed + {2'b00, reseal};
+  assign used_new = land_valid ? ~land_reseal : side_used;
+  assign rows_new = retire_valid ? ((side_rows > retire_count) ? side_rows - retire_count : 3'd0) : side_rows + {2'b00, reseal};
+  assign side_write = retire_valid | land_valid;
+
+  genvar b;
+  generate
+    for (b = 0; b < 64; b = b + 1) begin : g_bucket
+      wire [2:0] sealed_fence;
+      wire       insert_hit;
+      wire       side_hit;
+
+      // seal a non-empty active row on a fence
+      assign sealed_fence = sealed[b*3 +: 3] + {2'b00, used[b]};
+      assign insert_hit = insert_valid & (insert_bucket == b);
+      assign side_hit = side_write & side_select[b];
+
+      always @(posedge clk) begin
+        if (~rst_n) begin
+          oldest[b*3 +: 3] <= 3'd0;
+          sealed[b*3 +: 3] <= 3'd0;
+          used[b] <= 1'b0;
+          flush_rows[b*3 +: 3] <= 3'd0;
+        end else if (fence) begin
+          sealed[b*3 +: 3] <= sealed_fence;
+          used[b] <= 1'b0;
+          flush_rows[b*3 +: 3] <= sealed_fence;
+        end else if (insert_hit) begin
+          sealed[b*3 +: 3] <= sealed[b*3 +: 3] + {2'b00, insert_seal};
+          used[b] <= insert_used;
+        end else if (side_hit) begin
+          oldest[b*3 +: 3] <= oldest_new;
+          sealed[b*3 +: 3] <= sealed_new;
+          used[b] <= used_new;
+          flush_rows[b*3 +: 3] <= rows_new;
+        end
+      end
+
+      assign room[b] = (sealed[b*3 +: 3] != RUN_COUNT);
+      assign need[b] = (sealed[b*3 +: 3] >= full_threshold) | (flush_rows[b*3 +: 3] != 3'd0);
+    end
+  endgenerate
+
+  assign parked_room = room[parked_bucket];
+  assign stopped_room = room[stopped_bucket];
+  assign flush_pending = |flush_rows;
+
+  // offer one bucket at a time, stepping on when it needs no merge
+  assign offer_retiring = retire_pending & (retire_bucket == full_bucket);
+  assign offer = need[full_bucket] & ~offer_retiring;
+
+  always @(posedge clk) begin
+    if (~rst_n) begin
+      full_valid <= 1'b0;
+      full_bucket <= 6'd0;
+    end else begin
+      full_valid <= offer;
+      if (~offer)
+        full_bucket <= full_bucket + 6'd1;
+    end
+  end
+
+endmodule

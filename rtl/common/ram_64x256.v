@@ -1,0 +1,21 @@
+// Journal run SRAM wrapper
+
+module ram_64x256 (
+  input  wire         clk,
+  input  wire         ce,
+  input  wire         we,
+  input  wire [5:0]   addr,
+  input  wire [255:0] wdata,
+  output wire [255:0] rdata
+);
+
+  fakeram7_64x256 u_ram (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule
