@@ -48,7 +48,7 @@ recorded with the runs. No row has been closed by a run yet.
        finds no empty row is parked in a one-entry buffer that the ordering
        check covers.
      - ``+test=park`` (prints the deltas held per bank at the first park),
-       ``model/murphi/bank_pipeline.m``
+       ``+test=model_traces``, ``model/murphi/bank_pipeline.m``
    * - R4
      - Staging buffer A writes page P for one bucket while buffer B reads P
        for another. A DRAM that serves reads first returns P without the
@@ -156,8 +156,11 @@ recorded with the runs. No row has been closed by a run yet.
      - A lookup held behind a relocation that waits for DRAM stops later
        requests for a DRAM round trip.
      - minor
-     - None, accepted. It happens only for a lookup of an LBA whose
-       relocation is still waiting for DRAM.
+     - None, accepted. It happens only for a lookup or relocation of an LBA
+       with an earlier relocation not yet answered. The hold starts when
+       that relocation is accepted, not when it misses, because the message
+       model showed that a lookup let through before the miss reads DRAM
+       ahead of the relocation's insert.
      - ``+test=ordering``
    * - M7
      - The latency table ended where ``rsp_valid`` rises, not where the
@@ -204,8 +207,11 @@ recorded with the runs. No row has been closed by a run yet.
        the flush write, because the insert lands after the fence has sealed
        its bucket.
      - serious
-     - The flush fence marks the buckets that it seals. A parked or stopped
+     - The flush fence marks the buckets that it seals and the bucket of a
+       parked or stopped insert, which has no active row to seal. Such an
        insert that lands later in a marked bucket is sealed and merged again
-       before the flush completes.
+       before the flush completes. The front end sends the fence only after
+       every earlier relocation has been answered, so inserts decided from
+       DRAM are covered too.
      - ``+test=merge_flush``, ``+test=park``,
-       ``model/murphi/bank_pipeline.m``
+       ``+test=model_traces``, ``model/murphi/bank_pipeline.m``

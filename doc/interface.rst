@@ -71,6 +71,15 @@ Reset behaviour
      - Both of the above. The clock divider and ``csr_phase`` are reset only
        in this case, and the DRAM transaction tracker too.
 
+``rst_n`` is registered at its pin and again at the pins of each partition.
+A core reset therefore acts in the front end two ``clk`` edges, and in the
+banks and the merger three edges, after the first edge that samples
+``rst_n`` low, and ends the same number of edges after ``rst_n`` is sampled
+high. A DRAM transfer issued up to the edge at which the merger enters reset
+belongs to the time before the reset: a write burst whose address has been
+issued by then is open at the reset, and every beat that it sends after
+that edge carries no strobes.
+
 A request can be accepted in the first cycle in which ``req_ready`` is high
 after a core reset. A register access can be accepted on the first
 ``csr_clk`` edge after ``csr_rst_n`` rises.

@@ -193,6 +193,15 @@ module l2p_merger #(
   wire [4:0]    write_id;
   wire          write_error;
 
+  reg           core_rst_n;
+  reg           tracker_sample_rst_n;
+
+  // register both resets at the pins
+  always @(posedge clk) begin
+    core_rst_n <= rst_n;
+    tracker_sample_rst_n <= tracker_rst_n;
+  end
+
   // register the settings
   always @(posedge clk) begin
     map_base <= cfg_map_base;
@@ -203,7 +212,7 @@ module l2p_merger #(
   // bucket choice, bank reads and retires
   l2p_merger_bucket u_bucket (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .full_valid        ({bank3_full_valid, bank2_full_valid, bank1_full_valid, bank0_full_valid}),
     .full_bucket       ({bank3_full_bucket, bank2_full_bucket, bank1_full_bucket, bank0_full_bucket}),
     .row_valid         ({bank3_row_valid, bank2_row_valid, bank1_row_valid, bank0_row_valid}),
@@ -270,7 +279,7 @@ module l2p_merger #(
     .RUNS (RUNS)
   ) u_scan (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .bucket            (bucket),
     .row_count         (row_count),
     .sweep_start       (sweep_start),
@@ -302,7 +311,7 @@ module l2p_merger #(
   // staging buffers and page sequence
   l2p_merger_page u_page (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .retry_limit      (retry_limit),
     .next_valid       (next_valid),
@@ -356,7 +365,7 @@ module l2p_merger #(
   // miss reads from the front end
   l2p_merger_miss u_miss (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .miss_req_valid (miss_req_valid),
     .miss_req_id    (miss_req_id),
@@ -381,8 +390,8 @@ module l2p_merger #(
   // AXI4 master and transaction tracker
   l2p_merger_axi u_axi (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .tracker_rst_n  (tracker_rst_n),
+    .rst_n          (core_rst_n),
+    .tracker_rst_n  (tracker_sample_rst_n),
     .scan_en        (scan_en),
     .map_base       (map_base),
     .miss_request   (miss_request),

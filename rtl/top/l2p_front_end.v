@@ -3,6 +3,7 @@
 module l2p_front_end (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // request port
   input  wire         req_valid,
@@ -196,6 +197,7 @@ module l2p_front_end (
   wire [15:0]   entry_insert;
   wire [15:0]   entry_answer;
   wire [15:0]   entry_killed;
+  wire [15:0]   entry_flush_wait;
   wire [511:0]  entry_lba;
   wire [511:0]  entry_ppa;
   wire [511:0]  entry_old_ppa;
@@ -359,7 +361,7 @@ module l2p_front_end (
   wire unknown_pass;
   wire skid_next;
 
-  assign fence_first = fence_pending & (fence_wait == 2'd0);
+  assign fence_first = fence_pending & (fence_wait == 2'd0) & ~(|entry_flush_wait);
   assign fence_go = fence_first & decode_free & ~init_busy;
   assign request_advance = request_valid & ~fence_first & (~request_known | (~held & decode_free));
   assign request_pass = request_advance & request_known;
@@ -468,6 +470,9 @@ module l2p_front_end (
 
   // The fence waits for the requests that were queued ahead of it when the
   // start pulse came, so that it follows every request accepted before it.
+  // It also waits until every relocation that held a miss entry at the
+  // start has left the table, which puts an applied relocation's insert
+  // ahead of it. Later requests pass the waiting fence.
   always @(posedge clk) begin
     if (!rst_n) begin
       fence_pending <= 1'b0;
@@ -708,6 +713,7 @@ module l2p_front_end (
       wire        missed;
       wire        unknown;
       wire        clear;
+      wire        result_clk;
       reg  [2:0]  write_status;
       reg  [31:0] write_ppa;
 
@@ -746,11 +752,16 @@ module l2p_front_end (
         end
       end
 
-      always @(posedge clk) begin
-        if (answered || unknown) begin
-          status <= write_status;
-          ppa <= write_ppa;
-        end
+      clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (answered | unknown),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+      );
+
+      always @(posedge result_clk) begin
+        status <= write_status;
+        ppa <= write_ppa;
       end
 
       always @(posedge clk) begin
@@ -778,6 +789,7 @@ module l2p_front_end (
       reg  [2:0]  state;
       reg         relocation;
       reg         killed;
+      reg         flush_wait;
       reg  [2:0]  status;
       reg  [4:0]  slot;
       reg  [7:0]  tag;
@@ -792,6 +804,9 @@ module l2p_front_end (
       wire        bank_miss;
       wire        dram_hit;
       wire        picked;
+      wire        dram_write;
+      wire        request_clk;
+      wire        ppa_clk;
 
       assign allocate = accept_needs_entry & free_pick[e];
       assign load = (state == ENTRY_RESERVED) & request_entry[e];
@@ -897,22 +912,53 @@ module l2p_front_end (
         endcase
       end
 
-      // Copy the input register for as long as the entry is reserved, so
-      // that the held check does not drive the enable of every field.
+      // Take the op at allocation, so that a flush start sees a reserved
+      // relocation while the request still sits in the skid entry.
       always @(posedge clk) begin
-        if (load) begin
-          relocation <= request_relocation;
-          slot <= request_slot;
-          tag <= request_tag;
-          lba <= request_lba;
-          old_ppa <= request_old_ppa;
+        if (allocate) begin
+          relocation <= req_data[1];
         end
       end
 
+      // snapshot relocations at the flush start
       always @(posedge clk) begin
+        if (flush_start) begin
+          flush_wait <= relocation & (state != ENTRY_FREE);
+        end else if (state == ENTRY_FREE) begin
+          flush_wait <= 1'b0;
+        end
+      end
+
+      // Copy the input register for as long as the entry is reserved, so
+      // that the held check does not drive the clock gate.
+      clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+      );
+
+      always @(posedge request_clk) begin
+        slot <= request_slot;
+        tag <= request_tag;
+        lba <= request_lba;
+        old_ppa <= request_old_ppa;
+      end
+
+      // take the new PPA, then the DRAM PPA
+      assign dram_write = dram_hit & ~(relocation & check_match);
+
+      clock_gate u_ppa_gate (
+        .clk         (clk),
+        .enable      (load | dram_write),
+        .test_enable (scan_en),
+        .gated_clk   (ppa_clk)
+      );
+
+      always @(posedge ppa_clk) begin
         if (load) begin
           ppa <= request_ppa;
-        end else if (dram_hit && !(relocation && check_match)) begin
+        end else begin
           ppa <= check_ppa;
         end
       end
@@ -923,6 +969,7 @@ module l2p_front_end (
       assign entry_insert[e] = state == ENTRY_INSERT;
       assign entry_answer[e] = state == ENTRY_ANSWER;
       assign entry_killed[e] = killed;
+      assign entry_flush_wait[e] = flush_wait;
       assign entry_lba[32 * e +: 32] = lba;
       assign entry_ppa[32 * e +: 32] = ppa;
       assign entry_old_ppa[32 * e +: 32] = old_ppa;

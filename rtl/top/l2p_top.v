@@ -384,6 +384,7 @@ module l2p_top (
   l2p_front_end u_front_end (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
     .req_data         (req_data),
