@@ -21,5 +21,47 @@ model = ["sim/models/fakeram_256x128.v"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are swapped in at synthesis and the chains stitched by placement"
+stage = "layout"
+reason = "scan flops are swapped in at floorplan and the chains stitched by placement"
+
+# Partition port budgets: the outside delay that the top leaves for its own wire,
+# derived in the plan, section Partition port budgets.
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["dram_*"]
+modes = ["func"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.881]
+output_ns = [0.0, 0.881]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 9.77]
+output_ns = [0.0, 9.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

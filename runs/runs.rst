@@ -1,0 +1,135 @@
+Runs
+====
+
+Each row is one run of the partition flow (``make place-LEVEL``), read
+from ``reports/4_place_figures.txt`` of its build folder and from the
+global route that the placement stage runs for its congestion estimate.
+Slack is read at the slow corner with ideal clocks, so the hold figure
+means little before the clock tree. Cell area counts the standard cells
+without taps. No run has reached detailed routing, so there is no DRC
+count yet. The record of each run that decided something is named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - bank-1
+     - ``l2p_bank``
+     - placement
+     - -744.0
+     - -1,114,693
+     - -10.5
+     - not kept
+     - not routed
+     - 3,991
+     - bank_place_fanout
+   * - bank-2
+     - ``l2p_bank``
+     - placement
+     - -136.3
+     - -207,219
+     - -10.3
+     - 0
+     - not routed
+     - 3,997
+     - bank_place_fanout
+   * - bank-3
+     - ``l2p_bank``
+     - placement
+     - -125.1
+     - -34,504
+     - -10.4
+     - 0
+     - not routed
+     - 4,235
+     - bank_place_fanout
+   * - bank-4
+     - ``l2p_bank``
+     - placement
+     - -195.1
+     - -129,971
+     - -10.7
+     - 0
+     - not routed
+     - 4,290
+     - place_port_paths
+   * - merger-2
+     - ``l2p_merger``
+     - placement
+     - -218.4
+     - -7,552
+     - -6.5
+     - 0
+     - not routed
+     - 4,206
+     - place_port_paths
+   * - bank-5
+     - ``l2p_bank``
+     - placement
+     - -349.8
+     - -162,238
+     - -10.3
+     - 0
+     - not routed
+     - 3,892
+     - place_port_paths
+   * - merger-3
+     - ``l2p_merger``
+     - placement
+     - -112.4
+     - -3,581
+     - -9.5
+     - 0
+     - not routed
+     - 3,717
+     - place_port_paths
+   * - merger-4
+     - ``l2p_merger``
+     - placement
+     - -171.9
+     - -3,812
+     - -9.7
+     - 0
+     - not routed
+     - 3,731
+     - place_port_paths
+   * - merger-5
+     - ``l2p_merger``
+     - placement
+     - -38.1
+     - -582
+     - -9.6
+     - 0
+     - not routed
+     - 3,732
+     - place_port_paths
+   * - bank-6
+     - ``l2p_bank``
+     - placement
+     - -157.0
+     - -4,009
+     - -10.4
+     - 0
+     - not routed
+     - 3,930
+     - place_port_paths
+   * - bank-7
+     - ``l2p_bank``
+     - placement
+     - -155.8
+     - -3,994
+     - -10.7
+     - 0
+     - not routed
+     - 3,931
+     - place_port_paths
