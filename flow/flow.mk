@@ -28,7 +28,7 @@ define flow_openroad
 	@echo "== $(2) $(1) done, log $(OUT)/$(1)/logs/$(2).log"
 endef
 
-flow_env = OUT_DIR=$(OUT)/$(1) THREADS=$(THREADS) \
+flow_env = OUT_DIR=$(OUT)/$(1) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
   FUNC_SDC=$($(1)_FUNC_SDC) SCAN_SHIFT_SDC=$($(1)_SCAN_SHIFT_SDC) \
   FLOORPLAN_TCL=$($(1)_FLOORPLAN) PDN_TCL=$($(1)_PDN)
 

@@ -23,6 +23,14 @@ model = ["sim/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+# The partitions are hardened blocks at this level; their views come from
+# their own placed databases (make views-l2p_top).
+[[macro]]
+name = "l2p_bank"
+
+[[macro]]
+name = "l2p_merger"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

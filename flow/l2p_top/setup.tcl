@@ -1,0 +1,92 @@
+# Top settings
+
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+
+set design l2p_top
+set partitions {l2p_bank l2p_merger}
+set out $::env(OUT_DIR)
+set view_dir $::env(VIEW_DIR)
+set_thread_count $::env(THREADS)
+
+# inputs that a run may replace
+set func_sdc constraints/l2p_top.func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set scan_shift_sdc constraints/l2p_top.scan_shift.sdc
+if {[info exists ::env(SCAN_SHIFT_SDC)]} {
+  set scan_shift_sdc $::env(SCAN_SHIFT_SDC)
+}
+set floorplan_script flow/l2p_top/floorplan.tcl
+if {[info exists ::env(FLOORPLAN_TCL)]} {
+  set floorplan_script $::env(FLOORPLAN_TCL)
+}
+set pdn_script flow/l2p_top/pdn.tcl
+if {[info exists ::env(PDN_TCL)]} {
+  set pdn_script $::env(PDN_TCL)
+}
+
+# floorplan
+set core_margin 2.16
+set arm_height 33.0
+set column_width 30.0
+set channel_width 8.0
+set east_gap 3.24
+set macro_halo 2.0
+set stage_spacing 1.5
+
+# power grid and bumps
+set bump_pitch 50.0
+set pad_size 16.0
+set feed_step 2.0
+
+# scan
+set scan_chains 12
+
+# placement
+set place_density 0.55
+
+# Read the slow and fast Liberty of the cells and of the partition views.
+# The LEFs come from the netlist stage or from the database.
+proc read_timing_views {} {
+  global platform_dir partitions view_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} code {SS FF} {
+    foreach file [standard_liberty $code] {
+      read_liberty -corner $corner $file
+    }
+    foreach partition $partitions {
+      read_liberty -corner $corner $view_dir/${partition}_$code.lib
+    }
+  }
+}
+
+# Scan enable and test mode are freed while the flow places and repairs,
+# so that repair buffers the enable's net and the shift paths get hold
+# repair. Their own timing is that of the shift mode (4.0 ns at 10 ns), so
+# the core cycle does not apply to them. They are held low again before
+# the functional mode is checked and reported.
+proc free_scan_inputs {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+
+proc hold_scan_inputs {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Set the wire models and the top's routing layers. The platform gives M8
+# and M9 no resistance, which stops the grid's own drop analysis, so they
+# take the values of the kit's extraction rules.
+proc load_top_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
