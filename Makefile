@@ -1,24 +1,40 @@
 # Zizania-L2P build
 
 SHELL := /bin/bash
-LEVELS := l2p_bank l2p_merger l2p_top
-PARTITIONS := l2p_bank l2p_merger
 SIGNOFF ?= signoff
 JOBS ?= 8
+OUT ?= build
 
-.PHONY: all ci bench signoff-function early model help
+.PHONY: all help ci ci-function ci-flow ci-early bench mutants signoff
 
 all: help
 
 help:
-	@echo "make ci           what CI runs on every landing"
-	@echo "make bench        the testbench on the RTL, through signoff"
-	@echo "make model        the Murphi ordering models (outside CI)"
-	@echo "make signoff      every level from RTL to GDS, then signoff and the project's own checks"
+	@echo "make ci            what CI runs on every landing (the test command)"
+	@echo "make bench         the testbench on the RTL, through signoff"
+	@echo "make model         the Murphi ordering models (outside CI)"
+	@echo "make place-LEVEL   synthesis, floorplan and placement of l2p_bank, l2p_merger or l2p_top"
 
-# run the testbench and mutants at every level
+# testbench on the RTL at every level
 bench:
-	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench --out build/signoff/bench_l2p_top
+	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/bench_l2p_top
+
+# CI: function checks, the bank through global placement, early constraint checks
+ci: ci-function ci-flow ci-early
+	@echo "ci: done"
+
+ci-function:
+	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/signoff/ci_l2p_top
+	$(SIGNOFF) run signoff/l2p_bank.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_bank
+	$(SIGNOFF) run signoff/l2p_merger.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_merger
+
+ci-flow: ci-place-l2p_bank synth-l2p_merger synth-l2p_top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/l2p_bank.toml --early $(OUT)/l2p_bank/3_gplace.odb -j $(JOBS) --out $(OUT)/signoff/early_l2p_bank
+	$(SIGNOFF) run signoff/l2p_merger.toml --early $(OUT)/l2p_merger/1_synth.v -j $(JOBS) --out $(OUT)/signoff/early_l2p_merger
+	$(SIGNOFF) run signoff/l2p_top.toml --early $(OUT)/l2p_top/1_synth.v -j $(JOBS) --out $(OUT)/signoff/early_l2p_top
 
 -include flow/flow.mk
+-include flow/top.mk
 -include model/model.mk
