@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 OUT ?= build
 
-.PHONY: all help ci ci-function ci-flow ci-early bench mutants signoff
+.PHONY: all help bench ci ci-function ci-flow ci-early ci-function-l2p_top ci-function-l2p_bank \
+  ci-function-l2p_merger ci-early-l2p_bank ci-early-l2p_merger ci-early-l2p_top
 
 all: help
 
@@ -20,19 +21,28 @@ bench:
 	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/bench_l2p_top
 
 # CI: function checks, the bank through global placement, early constraint checks
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-early
 	@echo "ci: done"
 
-ci-function:
+ci-function: ci-function-l2p_top ci-function-l2p_bank ci-function-l2p_merger
+
+ci-function-l2p_top:
 	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/signoff/ci_l2p_top
-	$(SIGNOFF) run signoff/l2p_bank.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_bank
-	$(SIGNOFF) run signoff/l2p_merger.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_merger
+
+ci-function-l2p_bank ci-function-l2p_merger: ci-function-%: ci-function-l2p_top
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_$*
 
 ci-flow: ci-place-l2p_bank synth-l2p_merger synth-l2p_top
 
-ci-early: ci-flow
+ci-early: ci-early-l2p_bank ci-early-l2p_merger ci-early-l2p_top
+
+ci-early-l2p_bank: ci-place-l2p_bank
 	$(SIGNOFF) run signoff/l2p_bank.toml --early $(OUT)/l2p_bank/3_gplace.odb -j $(JOBS) --out $(OUT)/signoff/early_l2p_bank
+
+ci-early-l2p_merger: synth-l2p_merger
 	$(SIGNOFF) run signoff/l2p_merger.toml --early $(OUT)/l2p_merger/1_synth.v -j $(JOBS) --out $(OUT)/signoff/early_l2p_merger
+
+ci-early-l2p_top: synth-l2p_top
 	$(SIGNOFF) run signoff/l2p_top.toml --early $(OUT)/l2p_top/1_synth.v -j $(JOBS) --out $(OUT)/signoff/early_l2p_top
 
 -include flow/flow.mk

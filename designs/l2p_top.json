@@ -84,7 +84,9 @@
   "model": "model/l2p_model.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "l2p_bank",
+    "l2p_merger"
   ],
   "platform": "asap7",
   "flow": {

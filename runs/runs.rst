@@ -133,3 +133,23 @@ last column.
      - not routed
      - 3,931
      - place_port_paths
+   * - top-3
+     - ``l2p_top``
+     - placement
+     - +3.3
+     - 0
+     - +4.0
+     - 548
+     - not routed
+     - 5,713
+     - l2p_top_first_place
+   * - top-4
+     - ``l2p_top``
+     - placement
+     - +3.8
+     - 0
+     - +4.0
+     - 609
+     - not routed
+     - 5,103
+     - l2p_top_first_place
