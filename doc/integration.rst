@@ -5,15 +5,26 @@ Zizania-L2P is delivered as a hardened block ``l2p_top`` with its two
 partitions, the bank ``l2p_bank`` (four copies) and the merger
 ``l2p_merger``, inside it. You place one block for each FTL core cluster.
 Each copy has its own request port, DRAM port and register slave, and
-shares nothing with the other copy.
+shares nothing with the other copy. A bank has three runs (``RUNS`` = 3),
+so each block holds 4 x 3 + 2 = 14 SRAM macros and a journal of
+4 x 768 = 3,072 deltas.
+
+The block has been taken through placement and no further. Nothing has
+been routed, no clock tree has been built and no IR analysis has been run,
+so every figure below that comes from a run is marked with that run and
+may still change.
 
 Views
 -----
 
-The Makefile's hand-off target (``make handoff``) builds every view from a
-clean checkout with the installed tools. The block is signed off only when
-the README says so. Until then the views come from the best routed database,
-and the README lists what is still open.
+The hand-off views will be built by a Makefile target (``make handoff``)
+from a clean checkout with the installed tools. The block is signed off
+only when the README says so. Until then the views come from the best
+routed database, and the README lists what is still open. No level has
+been routed yet, so that target is not written. The only views built so
+far are the partitions' abstract LEF and their SS, TT and FF Liberty,
+written from the placed databases for the top's own placement
+(``make views-l2p_top``).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +70,8 @@ Drive ``clk`` on the west edge from your core clock tree. The block makes
 ``csr_clk`` itself, so there is no second clock to connect. The port
 budgets count from the mean clock arrival at the block's port registers.
 Balance your tree so that the registers next to the block see ``clk`` at
-that time, using the insertion delay in the block's Liberty.
+that time, using the insertion delay in the block's Liberty. That delay is
+known only once the block's clock tree is built.
 
 Both resets are synchronous to ``clk``, and the block has no reset
 synchronizer of its own. Drive ``rst_n`` and ``csr_rst_n`` from registers
@@ -150,44 +162,65 @@ The 56 chains come out as ``scan_in[55:0]`` and ``scan_out[55:0]`` on the
 west edge. Bits 11:0 are the top's chains, bits 12 + 8 k to 19 + 8 k those
 of bank k, and bits 55:44 the merger's. Connect every pair to a tester
 channel or to your compression logic. A chain holds at most about 600
-flops, so a load takes about 600 shift cycles. In test, hold ``test_mode``
-high and raise ``scan_en`` to shift at up to 100 MHz. In functional use tie
-``scan_en``, ``test_mode`` and ``scan_in`` low.
+flops. In the latest runs the top's chains hold 547 to 548 flops (top-4),
+a bank's 466 to 467 (bank-7) and the merger's 520 to 521 (merger-5), so a
+load takes 548 shift cycles, or 5.5 us at 100 MHz. In test, hold
+``test_mode`` high and raise ``scan_en`` to shift at up to 100 MHz. In
+functional use tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid comes out as M8 and
-M9 straps, and it expects bumps on a 50 um pitch for each rail, each
-landing on the 16 um of M9 strap under its pad. The static IR limit of 3%
-is used inside the block, 2% in the top grid and 1% in the partitions, with
-the feed spread over the strap in this way. A single via stack for each
-bump would use more than the top's share. The drop in your package and
-bump connection comes on top of this. The IR analysis assumes 2.5 mW for
-each ``fakeram7_64x256`` and 3.5 mW for each ``fakeram_256x128``
-(estimates).
+The block has one supply, ``VDD`` and ``VSS``. Its grid comes out as M8
+(horizontal) and M9 (vertical) straps, 1.6 um wide at a 12.5 um pitch. It
+expects bumps on a 50 um pitch for each rail, with the VSS bumps half a
+pitch north and east of the VDD bumps, each landing on the 16 um of M9
+strap under its pad. The grid is fed at 9 points 2 um apart along that
+strap, which on the die of run top-4 gives 30 bumps and 270 feed points on
+each rail.
 
-Port edges
-----------
+The static IR limit of 3% is used inside the block, 2% in the top grid and
+1% in the partitions, with the feed spread over the strap in this way. A
+single via stack for each bump would use more than the top's share
+(estimate). The drop in your package and bump connection comes on top of
+this. The IR analysis will assume 2.5 mW for each ``fakeram7_64x256`` and
+3.5 mW for each ``fakeram_256x128`` (estimates). It has not been run yet.
 
-.. list-table::
+Outline and port edges
+----------------------
+
+In run top-4 the block's die is 343.44 x 302.4 um (1.14:1, wider
+east-west). The outline is fixed at RTL freeze, and the current bank
+(run bank-7) is 1.3 um wider than the one placed in top-4, which will make
+the die about 346.0 um wide (estimate). Plan your slot for the final
+outline, not for these figures.
+
+.. list-table:: Pins as placed in run top-4
    :header-rows: 1
 
    * - Edge
      - Ports
-   * - west, at the middle of the edge
-     - ``clk``, ``rst_n``, ``csr_rst_n``, ``csr_phase``, ``req_*``,
-       ``rsp_*``, ``csr_*``, ``scan_*``, ``test_mode``
-   * - east, at the middle of the edge
+     - Pins and layers
+   * - west, centred on the arm (y 135.0 to 168.5 um)
+     - ``clk``, ``rst_n``, ``req_*``, ``rsp_*``
+     - 198 on M4
+   * - west, centred on the arm
+     - ``csr_*``, ``csr_rst_n``, ``csr_phase``, ``scan_*``, ``test_mode``
+     - 222 on M6
+   * - east, level with the merger's DRAM pins
      - ``dram_*``
-   * - north, at the centre
+     - 686 on M4, over about 66 um
+   * - north, at the centre column (x 127.9 to 158.1 um)
      - ``pt_in_*``
-   * - south, at the centre
+     - 235 on M5 inside the column, 278 on M7 centred on it
+   * - south, at the centre column
      - ``pt_out_*``
+     - 235 on M5 inside the column, 278 on M7 centred on it
 
-The pin orders in the hand-off give every pin's place. Place the FTL cores
-and the register master on the west side and the DRAM interconnect on the
-east side.
+The pass-through bits keep the same order on the north and south edges.
+The pin orders in the hand-off will give every pin's place. Place the FTL
+cores and the register master on the west side and the DRAM interconnect
+on the east side.
 
 Timing at the ports
 -------------------
@@ -229,7 +262,11 @@ every output drives 10 fF.
      - ``clk``
      -
      - 500 ps
-   * - ``scan_*``, ``test_mode`` in ``scan_shift``
+   * - ``scan_*``, ``test_mode`` in ``func``, tied low
+     - ``clk``
+     - 444 ps
+     - 444 ps
+   * - every port in ``scan_shift``
      - ``clk`` at 10 ns
      - 4.0 ns
      - 4.0 ns

@@ -136,13 +136,15 @@ Modes
      - 0, 0
      - ``clk`` at 1.111 ns, ``csr_clk`` at 2.222 ns
      - follow their enables
-     - the specification's budgets, listed in Integration, section Timing
-       at the ports
+     - at the top, the specification's budgets, listed in Integration,
+       section Timing at the ports, and at the partitions those of section
+       Partition port budgets
    * - ``scan_shift``
      - 1, 1
      - every register on ``clk`` at 10 ns (100 MHz)
      - pass every edge
-     - 4.0 ns in and out on the scan ports
+     - 4.0 ns in and out on every top port, and at the partitions those of
+       section Partition port budgets
 
 Both modes use 30 ps of setup uncertainty and 8 ps of hold uncertainty,
 with 5% OCV on cells and nets and 10% on the SRAMs, which have only a
@@ -166,124 +168,166 @@ platform's LEF abstracts, so every area derived from them is an estimate.
      - ``ram_64x256``
      - 33.25 x 46.8 um
      - 1,556.1 um2
-     - ``RUNS`` in each bank, 16 at ``RUNS`` = 4
+     - ``RUNS`` in each bank, 12 at ``RUNS`` = 3
    * - ``fakeram_256x128``
      - ``ram_256x128``
      - 16.72 x 84.0 um
      - 1,404.5 um2
      - 2 in the merger
 
-The cell estimates and ceilings of the levels are the specification's. For
-the area, one cell in five is taken as a scan flop of about 0.36 um2
-(``SDFHx1`` is 1.35 x 0.27 um) and the others as about 0.06 um2 (``NAND2xp5``
-is 0.216 x 0.27 um). The mean is 0.2 x 0.36 + 0.8 x 0.06 = 0.12 um2 a cell.
-The first synthesis replaces this figure.
+``RUNS`` is set at the first synthesis to the value whose bank comes
+nearest 22,000 cells. The first-synthesis record gives 24,718 cells at
+``RUNS`` = 3, 27,733 at 4 and 30,552 at 5, so ``RUNS`` is 3, one run fewer
+than the architecture planned. Each run adds about 2,900 cells and
+1,556 um2 of SRAM to every bank, which is 2,936 um2 of bank core at 53%.
+At ``RUNS`` = 3 the design has 4 x 3 + 2 = 14 SRAM macros, a bank holds
+3 x 256 = 768 deltas, and ``FULL_THRESHOLD`` ranges from 1 to 2 with a
+reset value of 2. At 5 or 6 runs a column would hold three SRAMs
+(140.4 um), which with the south part makes a bank about 175 um tall.
 
-.. list-table:: Area estimate at ``RUNS`` = 4
+The cell estimates and ceilings of the levels are the specification's. For
+the planning estimate, one cell in five is taken as a scan flop of about
+0.36 um2 (``SDFHx1`` is 1.35 x 0.27 um) and the others as about 0.06 um2
+(``NAND2xp5`` is 0.216 x 0.27 um). The mean is 0.2 x 0.36 + 0.8 x 0.06 =
+0.12 um2 a cell. The first synthesis measured 0.13 um2 a cell in the bank
+(3,260 um2 for 24,718 cells) and 0.16 um2 in the merger (3,305 um2 for
+21,207 cells). At the planning figure a bank needs
+(2,640 + 3 x 1,556.1) / 0.53 = 13,790 um2 of core (16,725 um2 at the 4 runs
+first planned). The placed bank core below is larger, mainly because its
+cells are.
+
+.. list-table:: Area at ``RUNS`` = 3
    :header-rows: 1
 
    * - Level
-     - Cells (ceiling)
-     - Cell area
-     - Macro area
-     - Utilization
-     - Core area
-     - Outline
+     - Cells, estimate (ceiling)
+     - Cells at synthesis (run)
+     - Macro area (estimate)
+     - Utilization, planned and placed
+     - Core as placed
+     - Die as placed (run)
    * - ``l2p_bank``, 4 copies
      - 22,000 (44,000)
-     - 2,640 um2
-     - 4 x 1,556.1 = 6,224 um2
-     - 53%
-     - 8,864 / 0.53 = 16,725 um2
-     - 133 x 126 um (16,758 um2)
+     - 25,266 (bank-6 and bank-7)
+     - 3 x 1,556.1 = 4,668 um2
+     - 53%, 0.532
+     - 122.7 x 127.4 um (15,635 um2)
+     - 127.0 x 131.8 um (bank-7)
    * - ``l2p_merger``
      - 19,000 (38,000)
-     - 2,280 um2
+     - 18,954 (merger-5)
      - 2 x 1,404.5 = 2,809 um2
-     - 54%
-     - 5,089 / 0.54 = 9,424 um2
-     - 33.2 x 285 um (9,462 um2)
+     - 54%, 0.542
+     - 41.5 x 278.6 um (11,556 um2)
+     - 45.8 x 283.0 um (merger-5)
    * - ``l2p_top``
      - 13,000 (26,000)
-     - 1,560 um2
+     - 25,529 (top-4)
      - none
      -
-     - arm, centre column and channel, about 20,400 um2
-     -
+     - 339.1 x 298.1 um (101,085 um2)
+     - 343.44 x 302.4 um (top-4)
 
-The design totals about 120,000 cells and 18 macros. Placement adds a hold
-buffer on most SRAM inputs, because the macros need 50 ps of hold at every
-corner. A ``fakeram7_64x256`` has 264 inputs and a ``fakeram_256x128`` 138,
-so up to 16 x 264 + 2 x 138 = 4,500 buffers are added, and the placed count
-lies about 4% above the synthesized one.
+The design has 4 x 25,266 + 18,954 + 25,529 = 145,547 cells at synthesis
+and 14 macros, against the planned 120,000 cells and 18 macros. The top
+comes within 2% of its ceiling of 26,000. Placement adds about 5% in the
+partitions (26,551 cells in run bank-7, 19,917 in merger-5) and 21% in the
+top (31,016 in top-4, of which 2,041 are port buffers and about 3,450
+repair buffers).
 
-``RUNS`` is set at the first synthesis to the value whose bank comes nearest
-22,000 cells. Each further run adds 1,556 um2 of SRAM to every bank, which
-is 2,936 um2 of bank core at 53% and about 11,700 um2 over four banks.
-At 5 or 6 runs a column holds three SRAMs (140.4 um), more than a 126 um
-bank can take. The macro count
-is 4 x ``RUNS`` + 2, and the outline is fixed at RTL freeze from the
-synthesized areas.
+Hold is repaired only after the clock tree, which no run has built, so
+these counts contain no hold buffers yet. The macros need 50 ps of hold at
+every corner, so repair will put a buffer on most SRAM inputs. A
+``fakeram7_64x256`` has 264 inputs and a ``fakeram_256x128`` 138, so up to
+12 x 264 + 2 x 138 = 3,444 buffers are expected (estimate). Every
+partition floorplan keeps a strip beside each SRAM's pin edge at half
+density for them, sized for five ``BUFx2`` cells an input.
+
+The macro count is 4 x ``RUNS`` + 2, and the outline is fixed at RTL
+freeze from the synthesized areas.
 
 Floorplan
 ---------
 
-The die is first estimated at 345 x 290 um (1.19:1, wider east-west), with
-a core inset of 2.5 um on every side (340 x 285 um, 96,900 um2). The four
-banks and the merger take 4 x 16,758 + 9,462 = 76,494 um2 of it, and the
-top's own regions take the remaining 20,406 um2 (21%).
+The die was first estimated at 345 x 290 um (1.19:1, wider east-west)
+with a core inset of 2.5 um. As placed in run top-4 it is 343.44 x 302.4 um
+(1.14:1) with a core inset of 2.16 um, which keeps the core on whole rows
+and M4 tracks. The core is 339.12 x 298.08 um (101,085 um2). The four banks
+and the merger take 4 x 16,564 + 12,957 = 79,212 um2 of it, and the top's
+own regions take the remaining 21,872 um2 (22%), which hold its 5,103 um2
+of cells.
 
-.. list-table::
+The die is 1.14:1 rather than the planned 1.2:1, because a bank is taller
+than it is wide (131.8 um against 125.7 um in run top-4). Run top-4
+placed an earlier bank view, 125.7 um wide.
+The bank of run bank-7 is 127.0 um wide, which makes the die 346.0 um wide
+at the next top floorplan (estimate, from the floorplan script's rounding
+of the column and channel to whole sites).
+
+.. list-table:: Regions as placed in run top-4
    :header-rows: 1
 
    * - Region
      - Place (x, y in um from the south-west corner of the die)
      - Contents
    * - ``u_bank0``, R0
-     - 2.5 to 135.5, 161.5 to 287.5
+     - 2.16 to 127.87, 168.48 to 300.24
      - bank, north-west
    * - ``u_bank1``, R0
-     - 165.5 to 298.5, 161.5 to 287.5
+     - 158.11 to 283.82, 168.48 to 300.24
      - bank, north-east
    * - ``u_bank2``, MX
-     - 2.5 to 135.5, 2.5 to 128.5
+     - 2.16 to 127.87, 3.24 to 135.0
      - bank, south-west
    * - ``u_bank3``, MX
-     - 165.5 to 298.5, 2.5 to 128.5
+     - 158.11 to 283.82, 3.24 to 135.0
      - bank, south-east
    * - arm
-     - 2.5 to 306.5, 128.5 to 161.5
+     - 2.16 to 292.03, 135.0 to 168.48
      - front end and register block at the west end, crossbar at the
        centre
    * - centre column
-     - 135.5 to 165.5, 2.5 to 287.5
+     - 127.87 to 158.11, 2.16 to 300.24
      - crossbar, pass-through registers, row registers of the west banks
    * - channel
-     - 298.5 to 306.5, 2.5 to 287.5
+     - 283.82 to 292.03, 2.16 to 300.24
      - east banks' rows into the merger
    * - ``u_merger``, R0
-     - 306.5 to 339.7, 2.5 to 287.5
-     - merger, beside the DRAM pins
+     - 292.03 to 337.82, 8.64 to 291.6
+     - merger, centred on the arm, beside the DRAM pins
 
-The widths add up as 2.5 + 133 + 30 + 133 + 8 + 33.2 + 5.3 = 345 um, with
-5.3 um left between the merger and the east pins. The heights add up as
-2.5 + 126 + 33 + 126 + 2.5 = 290 um. The arm is 33 um tall over its whole
-length, which is above the 30 um that its west end needs for the pins. The
-only plain channel between partitions is the 8 um channel in front of the
-merger, inside the limit of 10 um.
+The widths add up as 2.16 + 125.71 + 30.24 + 125.71 + 8.21 + 45.79 + 3.46 +
+2.16 = 343.44 um, with 3.46 um of core left between the merger and the
+east pins for the DRAM port buffers. The heights add up as
+2.16 + 1.08 + 131.76 + 33.48 + 131.76 + 2.16 = 302.4 um. The south banks
+are mirrored, which turns their M4 pins upside down, so they are moved up
+by whole rows (1.08 um) until those pins fall on the top's M4 tracks. The
+arm is 33.48 um tall over its whole length, which is above the 30 um that
+its west end needs for the pins, and the centre column is 30.24 um wide.
+The only plain channel between partitions is the 8.21 um channel in front
+of the merger, inside the limit of 10 um.
 
-Inside a bank the SRAMs stand in two columns of two in the north part
-(93.6 um tall), against the west and east edges, with their pins toward a
-central logic column. The west column is mirrored (MY) so that its pins face
-east. The request logic fills the south part. A bank's crossbar pins lie on
-its south edge, so in every copy (R0 in the north, MX in the south) they
-face the arm. The merge pins lie on the south part of the east edge, which
-the SRAMs leave free for 126 - 93.6 = 32.4 um.
+Inside a bank the three SRAMs stand in the north part, two in the west
+column and one at the north end of the east column, against the west and
+east edges with their pins toward a central logic column. The west column
+is mirrored (MY) so that its pins face east. Each SRAM takes 47.52 um of
+height on the 2.16 um grid, so the two-high column takes 95.04 um, and the
+request logic fills the 32.4 um south part. The core height
+(95.04 + 32.4 = 127.44 um) follows from the column and the south part,
+and the width from the area at 53%. A bank's crossbar pins lie on its
+south edge, so in every copy (R0 in the north, MX in the south) they face
+the arm. The merge pins lie on the south part of the east edge, below the
+SRAMs.
 
 In the merger the two staging SRAMs stand in the north-east and south-east
-corners (84 um each) with their pins toward the logic in the west part. The
-west edge stays free for the rows and the front end's ports, and the east
-edge between the SRAMs (285 - 2 x 84 = 117 um) takes the DRAM port.
+corners (84 um each) with their pins toward the logic in the west part.
+The LEF puts the pins in the lower part of the macro, so the south SRAM is
+mirrored about x (MX) to bring its pins toward the middle as well. The
+merger's core height is the planned 285 um die less its inset, rounded
+down to whole 2.16 um steps (278.64 um), and its width follows from the
+area at 54%. The west edge stays free for the rows and the front end's
+ports, and the east edge between the SRAMs (278.6 - 2 x 84 = 110.6 um)
+takes the DRAM port.
 
 The east banks' rows cross the channel straight into the merger. The west
 banks' rows are registered once in the centre column and run east over the
@@ -296,71 +340,85 @@ Pins
 A pin is placed at two routing tracks. On the horizontal layers this is
 0.096 um on M4 (10.4 pins per um) and 0.128 um on M6 (7.8 pins per um), so
 an edge that uses both takes 18.2 pins per um. M5 and M7 give the same on
-the vertical layers. A partition uses M4 or M5 alone.
+the vertical layers. A partition uses M4 or M5 alone. Where a row of pins
+crosses supply straps on its layer it skips their tracks, so it is a little
+longer than its pin count gives.
 
-.. list-table:: Top pins
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-     - Layers
-     - Span needed
-   * - west
-     - ``clk``, ``rst_n``, ``csr_rst_n``, ``csr_phase``, ``req_*``,
-       ``rsp_*``, ``csr_*``, ``scan_*``, ``test_mode``
-     - 420
-     - M4, M6
-     - 420 / 18.2 = 23 um of the arm's 33 um
-   * - east
-     - ``dram_*``
-     - 686
-     - M4, M6
-     - 38 um, facing the merger's DRAM pins
-   * - north
-     - ``pt_in_*``
-     - 513
-     - M5, M7
-     - 28 um of the centre column's 30 um
-   * - south
-     - ``pt_out_*``
-     - 513
-     - M5, M7
-     - 28 um of the centre column's 30 um
-
-The pass-through pins use 94% of the centre column's width. The pins on M7
-may spread wider over the banks, because the top routes over the partitions
-on M6 and M7.
-
-.. list-table:: Partition pins
+.. list-table:: Top pins as placed in run top-4
    :header-rows: 1
 
    * - Edge
      - Ports
      - Pins
      - Layer
-     - Span needed
+     - Span of tracks
+   * - west
+     - ``req_*``, ``rsp_*``, ``clk``, ``rst_n``
+     - 198
+     - M4
+     - 19.0 um, centred on the arm
+   * - west
+     - ``csr_*``, ``csr_rst_n``, ``csr_phase``, ``scan_*``, ``test_mode``
+     - 222
+     - M6
+     - 28.4 um, centred on the arm
+   * - east
+     - ``dram_*``
+     - 686
+     - M4
+     - 65.9 um, every pin level with its pin on the merger
+   * - north
+     - ``pt_in_*``
+     - 235 and 278
+     - M5 and M7
+     - 22.6 um on M5 inside the centre column, 35.6 um on M7 centred on it
+   * - south
+     - ``pt_out_*``
+     - 235 and 278
+     - M5 and M7
+     - 22.6 um on M5 inside the centre column, 35.6 um on M7 centred on it
+
+Both rows of the west edge, 420 pins, fit in the arm's 33.48 um. Each
+DRAM pin faces its own pin on the merger on the same layer, so its wire
+runs straight through one buffer. The pass-through pins on M5 stay inside
+the centre column, and those on M7 spread over the banks, because the top
+routes over the partitions on M6 and M7.
+
+.. list-table:: Partition pins as placed in runs bank-7 and merger-5
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span of tracks
    * - bank, edge facing the arm
      - ``xb_*``, ``cfg_*``, ``evt_*``, scan, clock and reset
      - 192
      - M5
-     - 18.4 um, next to the centre column
+     - 18.4 um, centred on the edge
    * - bank, east edge (south part in R0)
      - ``mg_*``
      - 286
      - M4
-     - 27.5 um of the 32.4 um below the SRAMs
+     - y 3.7 to 31.0 um, inside the 32.4 um below the SRAMs
    * - merger, west edge
      - ``bank0_*`` to ``bank3_*``, ``miss_*``, ``cfg_*``, ``evt_*``, scan,
        clock and resets
      - 1,323
      - M4
-     - 127 um, centred on the arm
+     - 127 um, with the front end's ports at the middle
    * - merger, east edge
      - ``dram_*``
      - 686
      - M4
-     - 65.9 um of the 117 um between the staging SRAMs
+     - 65.9 um of the 110.6 um between the staging SRAMs
+
+On the merger's west edge the rows of banks 2 and 3 come first from the
+south, then the front end's ports, settings, events, scan and clock, then
+the rows of banks 1 and 0. The south banks are mirrored at the top, so
+their groups run in reverse, and each east bank's group lines up with its
+own merge pins.
 
 Layers
 ~~~~~~
@@ -379,8 +437,8 @@ limit is 12 cycles at the farthest bank without contention. The wire column
 gives the longest hop that ends at the edge, and the plan counts 100 ps per
 100 um of buffered wire on M6. A ``BUFx4`` that drives 100 um of M6
 (17.6 fF in the platform's RC) takes about 65 ps at SS, and the wire adds
-about 8 ps, so this figure keeps room for detours and derates. It is an
-estimate until the first placed run.
+about 8 ps, so this figure keeps room for detours and derates. It remains
+an estimate, because nothing has been routed.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +500,16 @@ shares the front end and the crossbar, each bank gets it. Two such stages
 fit within the limit. Every bank has the same stage count, so hits return
 in order without contention.
 
+Run top-4 placed the top with these stages and met setup at ideal clocks,
+with a worst slack of +3.8 ps on the core reset into a bank, followed by
+the reorder buffer's read (+5.6 ps). No hop needed a stage of its own, but
+those paths keep no margin for the clock tree (record of the first top
+placements).
+
 The SRAM stage is the tightest inside a bank. The macro's typical view
 gives 218 ps from clock to data, or 240 ps with the 10% derate (estimate),
 which leaves 1,111 - 30 - 240 - 25 = 816 ps to correct 4 x ``RUNS``
-entries and register them.
+entries (12 at ``RUNS`` = 3) and register them.
 
 Throughput
 ----------
@@ -563,24 +627,57 @@ from the wire.
      - 6 um
      - 575 ps, leaving 506 ps inside
    * - both
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in ``func``
+     - top pins on the west edge
+     - 310 um
+     - 555 ps
+   * - both
      - ``scan_in``, ``scan_out`` in ``scan_shift``
      - top pins on the west edge (4.0 ns outside)
      - 310 um
      - 4.5 ns, leaving 5.47 ns inside
+   * - both
+     - every other port in ``scan_shift``
+     - as in ``func``
+     - 300 um
+     - 10,000 - 30 - 200 = 9.77 ns
 
 The longest wire in the table, 300 um from the west end to the merger,
-costs about 300 ps, which is under half of the 626 ps. ``scan_en`` and
-``test_mode`` are constant in each mode and are set by case analysis.
+costs about 300 ps, which is under half of the 626 ps. Every port is taken
+as driven by a ``BUFx4_ASAP7_75t_R`` and as driving 10 fF.
+
+In ``scan_shift``, ``scan_en`` and ``test_mode`` are held high by case
+analysis. In ``func`` the partitions leave them free, so that the flow
+times and buffers the enable's net. It reaches every flop's SE pin (3,732
+in a bank at run bank-7) through a buffer tree of three levels (about
+200 ps) and about 70 ps of SE setup, so it gets half the period inside and
+555 ps outside. ``test_mode`` and the scan data ports share that budget,
+because they carry data only while shifting.
+
+The placed runs with these budgets are in the record of placement with the
+plan's port budgets. At ideal clocks run merger-5 misses by 38.1 ps on
+the bank outputs that one register drives, and run bank-7 by 155.8 ps on
+request inputs that pass through logic before the SRAM address registers.
+Both paths lie between a port and its register and need RTL changes.
 
 Power grid and IR drop
 ----------------------
 
-Each partition has M1 and M2 rails under its cell rows and M5 straps, and
-brings its supply out on the M5 straps. The top has the same rails and
-straps in its own regions, lands on every partition's M5 straps from M6,
-and carries the main grid on M8 (horizontal) and M9 (vertical). The top is
-fed as from bumps on a 50 um pitch for each rail, and every bump feeds the
-16 um of M9 strap under its pad.
+Each partition has M1 and M2 rails under its cell rows and M5 straps
+(0.12 um wide at a 5.4 um pitch) over the whole block, SRAMs included, and
+brings its supply out on the M5 straps. The SRAMs' supply pins are M4
+bars, which the M5 straps above them take down. The top has the same
+rails and M5 straps in its own regions. Its M6 and M7 straps (0.288 um at
+a 10.8 um pitch) cross the whole core and land on every partition's M5
+straps from M6, and the main grid runs on M8 (horizontal) and M9
+(vertical) in straps of 1.6 um at a 12.5 um pitch.
+
+The top is fed as from bumps on a 50 um pitch for each rail, with the VSS
+bumps half a pitch north and east of the VDD bumps. Every bump feeds the
+M9 strap of its own net nearest to it at 9 points 2 um apart, along the
+16 um of strap under its pad. In run top-4's floorplan this gives 30 bumps
+and 270 feed points on each rail. The grid is built in every floorplan,
+but no IR analysis has been run yet.
 
 The specification allows 3% of static IR drop on each rail. A cell inside a
 partition sees the top's drop from the bump to the partition's M5 straps
@@ -613,36 +710,49 @@ chain out to its own ``scan_in`` and ``scan_out`` bit. While ``scan_en`` and
    :header-rows: 1
 
    * - Level
-     - Flops (estimate)
+     - Flops, estimate
+     - Flops after the scan swap (run)
      - Chains
+     - Flops in a chain
      - ``scan_in``, ``scan_out`` bits
    * - ``l2p_top``
      - about 6,700
+     - 6,566 (top-4)
      - 12
+     - 547 to 548
      - 11:0
    * - ``l2p_bank`` k
      - about 3,400
+     - 3,732 (bank-7)
      - 8
+     - 466 to 467
      - 12 + 8 k to 19 + 8 k
    * - ``l2p_merger``
      - about 7,000
+     - 6,246 (merger-5)
      - 12
+     - 520 to 521
      - 55:44
 
-There are 12 + 4 x 8 + 12 = 56 chains. The flop estimates come from the
+There are 12 + 4 x 8 + 12 = 56 chains. The flop estimates came from the
 largest stores of each level. The top holds the two pass-through stages
 (1,026 flops), the reorder buffer (about 1,440) and the miss table (about
-1,760). A bank holds its input queue (about 820) and the corrected read data
-(1,024 at ``RUNS`` = 4). The merger holds its entry buffer (about 3,800) and
-the row intake (about 1,600). At 600 flops a chain takes 6 us to load at
-100 MHz. If the first synthesis finds more flops than the chains take at
-600, the chains grow, because the scan ports are fixed.
+1,760). A bank holds its input queue (about 820) and the corrected read
+data (3 x 4 x 57 = 684 bits at ``RUNS`` = 3). The merger holds its entry
+buffer (about 3,800) and the row intake (about 1,600). The longest chain,
+548 flops, takes 5.5 us to load at 100 MHz. If a level has more flops than
+its chains take at 600, the chains grow, because the scan ports are fixed.
+The first synthesis found 7,312 flops in the merger, which would have
+needed 610 a chain, but the merger as placed in run merger-5 fits within
+600.
 
 Measured targets
 ----------------
 
-Every target below is judged by a run, and none has been measured yet. The
-results are recorded with the runs.
+Every target below is judged by a run. No level has been routed, no clock
+tree has been built and no IR analysis has been run, so none has been
+judged yet. The last column gives the latest figure in the runs, read at
+placement with ideal clocks at the slow corner where it is a timing figure.
 
 .. list-table::
    :header-rows: 1
@@ -650,48 +760,65 @@ results are recorded with the runs.
    * - Target
      - Limit
      - Where it is judged
+     - Latest figure (run)
    * - setup, every mode and level
      - 1.111 ns (900 MHz) at SS, 0.63 V, 100 C, 10 ns in ``scan_shift``
      - signoff timing of each level
+     - ``func`` WNS -155.8 ps (bank-7), -38.1 ps (merger-5), +3.8 ps
+       (top-4)
    * - hold, every mode and level
      - 8 ps uncertainty, at SS and FF
      - signoff timing of each level
+     - not judged before the clock tree
    * - flat timing across the levels
      - the same limits, with extracted parasitics of both levels
      - the project's flat timing script
+     - not run
    * - partition port budgets and skew at port registers
      - the budgets above
      - signoff timing of each partition
+     - the setup misses above lie at ports, skew not judged
    * - hit latency, equal for every bank
      - at most 12 cycles
      - bench figure ``hit_latency_cycles``
+     - not in the runs
    * - throughput with hits spread over the banks
      - one request per cycle (1,000 per kcycle)
      - bench figure ``hit_requests_per_kcycle``
+     - not in the runs
    * - cells
      - 26,000 top, 44,000 bank, 38,000 merger
      - signoff ``size``
+     - 25,529 (top-4), 25,266 (bank-6), 18,954 (merger-5) at synthesis
    * - macros
-     - 4 x ``RUNS`` + 2 (18 at ``RUNS`` = 4)
+     - 4 x ``RUNS`` + 2 (14 at ``RUNS`` = 3)
      - signoff ``macros``
+     - 14
    * - SLVT cells
      - at most 28% of the cells of each level
      - project script
+     - 17.8% bank, 8.0% merger at the first synthesis
    * - utilization
      - 53% bank, 54% merger
      - project script on the floorplan
+     - 0.532 (bank-7), 0.542 (merger-5)
    * - channels between partitions
      - at most 10 um
      - project script on the floorplan
+     - 8.21 um (top-4)
    * - static IR drop
      - 2% top, 1% each partition
      - signoff ``ir``
+     - not run
    * - scan chains
      - 56 chains of at most about 600 flops, each shifted end to end
      - project scan shift simulation
+     - longest chain 548 flops (top-4), shift simulation not in the runs
    * - control outputs after reset
      - no unknown value
      - project four-state simulation (Icarus)
+     - not in the runs
    * - DRC and LVS
      - no class of error beyond a stock ASAP7 block's
      - signoff
+     - not routed
