@@ -5,8 +5,8 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 OUT ?= build
 
-.PHONY: all help bench ci ci-function ci-flow ci-early ci-function-l2p_top ci-function-l2p_bank \
-  ci-function-l2p_merger ci-early-l2p_bank ci-early-l2p_merger ci-early-l2p_top
+.PHONY: all help bench ci ci-function ci-flow ci-early \
+  ci-early-l2p_bank ci-early-l2p_merger ci-early-l2p_top
 
 all: help
 
@@ -24,13 +24,13 @@ bench:
 ci: ci-function ci-early
 	@echo "ci: done"
 
-ci-function: ci-function-l2p_top ci-function-l2p_bank ci-function-l2p_merger
-
-ci-function-l2p_top:
-	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/signoff/ci_l2p_top
-
-ci-function-l2p_bank ci-function-l2p_merger: ci-function-%: ci-function-l2p_top
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_$*
+# every level's function checks run, even after one of them fails
+ci-function:
+	@status=0; \
+	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/signoff/ci_l2p_top || status=1; \
+	$(SIGNOFF) run signoff/l2p_bank.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_bank || status=1; \
+	$(SIGNOFF) run signoff/l2p_merger.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_merger || status=1; \
+	exit $$status
 
 ci-flow: ci-place-l2p_bank synth-l2p_merger synth-l2p_top
 

@@ -137,9 +137,16 @@ module l2p_merger_miss (
     end
   end
 
-  always @(posedge clk) begin
-    if (arrived)
-      queue[4*queue_write +: 4] <= arrived_id;
+  // Write each queue slot with a constant select. Yosys turns a variable
+  // part-select write into a shift wider than the ID, and Verilator reads
+  // the Verilog written for that shift as if the ID always went to slot 0.
+  always @(posedge clk) begin : write_queue
+    integer n;
+
+    for (n = 0; n < 16; n = n + 1) begin
+      if (arrived && queue_write == n)
+        queue[4*n +: 4] <= arrived_id;
+    end
   end
 
   // The oldest entry waits in a register, so the table read is off the
