@@ -166,7 +166,7 @@ recorded with the runs. No row has been closed by a run yet.
      - The latency table ended where ``rsp_valid`` rises, not where the
        response is taken.
      - minor
-     - Latency counts from handshake to handshake. A hit uses 10 of the 12
+     - Latency counts from handshake to handshake. A hit uses 11 of the 12
        cycles.
      - ``+test=workload`` (figure ``hit_latency_cycles``)
    * - M8

@@ -210,7 +210,7 @@ row of the LBA's bucket than the newest match, or anywhere in the bucket
 when nothing matches. A relocation answered with ``error`` changes nothing.
 An update is never refused.
 
-A lookup that hits returns ten clock edges after it was accepted, counting
+A lookup that hits returns eleven clock edges after it was accepted, counting
 the edge that takes the response with ``rsp_ready`` high, in every bank
 (``hit_latency_cycles``). With lookups that hit and LBAs spread over the four
 banks the port accepts one request per cycle. An update or relocation

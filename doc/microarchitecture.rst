@@ -88,33 +88,40 @@ Hit pipeline
      - crossbar register
    * - 3
      - bank
-     - bank input register (``xb_req_*`` sampled)
+     - bank port register (``xb_req_*`` sampled)
    * - 4
      - bank
-     - ordering check and SRAM read of all runs
+     - bank input register (head of the input queue)
    * - 5
      - bank
-     - SRAM data corrected and registered
+     - ordering check and SRAM read of all runs
    * - 6
      - bank
-     - tag compare and newest-match select
+     - SRAM data corrected and registered
    * - 7
      - bank
-     - response register (``xb_rsp_*`` driven)
+     - tag compare and newest-match select
    * - 8
+     - bank
+     - response register (``xb_rsp_*`` driven)
+   * - 9
      - top, centre
      - crossbar return register
-   * - 9
+   * - 10
      - top, west
      - response queue, ``rsp_valid`` at the port
-   * - 10
+   * - 11
      - top, west
      - response taken
 
-An insert (update, applied relocation, relocation insert from DRAM) reads at
-edge 4 and writes its target run at edge 8. A bank executes one SRAM access
-per cycle: a read of all runs, or a write of one row. Merge reads and retire
-writes take the SRAM slot ahead of requests.
+The bank registers its request inputs at the pins before the input queue,
+because the queue's bypass and the bucket hash leave no room for the top's
+wire in the same cycle. That stage uses one of the two cycles that the
+architecture kept for wire stages. An insert (update, applied relocation,
+relocation insert from DRAM) reads at edge 5 and writes its target run at
+edge 9. A bank executes one SRAM access per cycle: a read of all runs, or a
+write of one row. Merge reads and retire writes take the SRAM slot ahead of
+requests.
 
 Bank ports
 ----------
@@ -218,7 +225,7 @@ bucket is merged again. A seal and a retire change a bucket's ``sealed``
 count by increments, so a seal in flight is never lost to a retire. A merge
 read of a bucket waits behind a retire of the same bucket. Merge reads and
 retires go ahead of request reads, but not ahead of an insert's write at
-edge 8.
+edge 9.
 
 Merger ports
 ------------

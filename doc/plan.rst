@@ -461,43 +461,51 @@ an estimate, because nothing has been routed.
      - 125 um along the arm, 125 ps
    * - 3
      - bank
-     - bank input register
+     - bank port register
      - up to 50 um, 50 ps
    * - 4
      - bank
-     - ordering check and SRAM read of all runs
+     - bank input register (queue head)
      -
    * - 5
      - bank
-     - SRAM data corrected and registered
+     - ordering check and SRAM read of all runs
      -
    * - 6
      - bank
-     - tag compare and newest-match select
+     - SRAM data corrected and registered
      -
    * - 7
      - bank
-     - response register
+     - tag compare and newest-match select
      -
    * - 8
+     - bank
+     - response register
+     -
+   * - 9
      - top, centre
      - crossbar return register
      - up to 50 um, 50 ps
-   * - 9
+   * - 10
      - top, west
      - response queue, ``rsp_valid`` at the port
      - 125 um along the arm, 125 ps
-   * - 10
+   * - 11
      - top, west
      - response taken
      -
 
-A hit therefore takes 10 cycles, and 2 of the 12 are kept as wire margin.
+A hit therefore takes 11 cycles, and 1 of the 12 is kept as wire margin.
+The architecture planned 10 cycles. The bank port register was added after
+the first bank placement (run bank-7 in the runs table), where the request
+inputs passed the bucket hash and the queue bypass before their first
+register and missed setup by 157 ps.
 The longest hop, 125 um between the west end and the centre, costs about
 125 ps of the 956 ps in a cycle. If flat timing shows that a hop needs a
 register of its own, one stage is added on that hop, and because every bank
-shares the front end and the crossbar, each bank gets it. Two such stages
-fit within the limit. Every bank has the same stage count, so hits return
+shares the front end and the crossbar, each bank gets it. One such stage
+still fits within the limit. Every bank has the same stage count, so hits return
 in order without contention.
 
 Run top-4 placed the top with these stages and met setup at ideal clocks,
@@ -524,7 +532,7 @@ the way.
 * A bank's input queue holds eight requests and returns a credit for each.
   The credit loop from the crossbar register to the bank and back takes
   about four cycles, so eight credits cover it at one request per cycle.
-* At 10 cycles of latency, one request per cycle keeps about 10 of the 32
+* At 11 cycles of latency, one request per cycle keeps about 11 of the 32
   response slots and about 8 of the 16 miss-table entries in use.
 * Each bank has its own return buffer in the crossbar, so responses of
   banks that finish in the same cycle wait there, and the reorder buffer

@@ -57,8 +57,8 @@
     note($sformatf("hit latency per bank: %0d %0d %0d %0d cycles", latency[0], latency[1], latency[2], latency[3]));
     $display("FIGURE hit_latency_cycles %0d", worst);
     for (int bank = 0; bank < 4; bank++) begin
-      if (latency[bank] != 10) begin
-        fail($sformatf("hit latency in bank %0d is %0d cycles, the interface gives 10", bank, latency[bank]));
+      if (latency[bank] != 11) begin
+        fail($sformatf("hit latency in bank %0d is %0d cycles, the interface gives 11", bank, latency[bank]));
       end
     end
 

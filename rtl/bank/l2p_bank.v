@@ -99,58 +99,58 @@ module l2p_bank #(
   wire [2:0]          head_oldest;
   wire [2:0]          head_sealed;
 
-  // edge 4: SRAM read
-  reg                 stage4_valid;
-  reg  [1:0]          stage4_op;
-  reg  [4:0]          stage4_slot;
-  reg  [5:0]          stage4_bucket;
-  reg  [23:0]         stage4_tag;
-  reg  [31:0]         stage4_ppa;
-  reg  [31:0]         stage4_old_ppa;
-  reg  [2:0]          stage4_oldest;
-  reg  [2:0]          stage4_sealed;
-
-  // edge 5: corrected data
+  // edge 5: SRAM read
   reg                 stage5_valid;
   reg  [1:0]          stage5_op;
   reg  [4:0]          stage5_slot;
   reg  [5:0]          stage5_bucket;
-  reg  [63:0]         stage5_new_code;
+  reg  [23:0]         stage5_tag;
+  reg  [31:0]         stage5_ppa;
   reg  [31:0]         stage5_old_ppa;
-  reg  [RUNS*4*57-1:0] stage5_data;
-  reg  [RUNS*4-1:0]   stage5_corrected;
-  reg  [RUNS*4-1:0]   stage5_uncorrectable;
-  reg  [27:0]         stage5_active_check;
-  reg  [RUNS*RUNS-1:0] stage5_newer;
-  reg  [2:0]          stage5_active;
-  reg  [2:0]          stage5_next;
-  reg                 stage5_has_active;
-  reg                 stage5_can_advance;
-  reg                 stage5_near_full;
+  reg  [2:0]          stage5_oldest;
+  reg  [2:0]          stage5_sealed;
 
-  // edge 6: match and insert plan
+  // edge 6: corrected data
   reg                 stage6_valid;
   reg  [1:0]          stage6_op;
   reg  [4:0]          stage6_slot;
   reg  [5:0]          stage6_bucket;
   reg  [63:0]         stage6_new_code;
   reg  [31:0]         stage6_old_ppa;
-  reg                 stage6_found;
-  reg                 stage6_error;
-  reg  [31:0]         stage6_match_ppa;
-  reg  [227:0]        stage6_active_data;
+  reg  [RUNS*4*57-1:0] stage6_data;
+  reg  [RUNS*4-1:0]   stage6_corrected;
+  reg  [RUNS*4-1:0]   stage6_uncorrectable;
   reg  [27:0]         stage6_active_check;
-  reg  [3:0]          stage6_active_uncorrectable;
-  reg  [3:0]          stage6_active_less;
-  reg  [3:0]          stage6_active_match;
-  reg                 stage6_new_row;
-  reg                 stage6_park;
-  reg                 stage6_seal;
-  reg  [2:0]          stage6_run;
+  reg  [RUNS*RUNS-1:0] stage6_newer;
+  reg  [2:0]          stage6_active;
+  reg  [2:0]          stage6_next;
+  reg                 stage6_has_active;
+  reg                 stage6_can_advance;
   reg                 stage6_near_full;
-  reg  [RUNS*3-1:0]   stage6_corrected;
 
-  // edge 7: response
+  // edge 7: match and insert plan
+  reg                 stage7_valid;
+  reg  [1:0]          stage7_op;
+  reg  [4:0]          stage7_slot;
+  reg  [5:0]          stage7_bucket;
+  reg  [63:0]         stage7_new_code;
+  reg  [31:0]         stage7_old_ppa;
+  reg                 stage7_found;
+  reg                 stage7_error;
+  reg  [31:0]         stage7_match_ppa;
+  reg  [227:0]        stage7_active_data;
+  reg  [27:0]         stage7_active_check;
+  reg  [3:0]          stage7_active_uncorrectable;
+  reg  [3:0]          stage7_active_less;
+  reg  [3:0]          stage7_active_match;
+  reg                 stage7_new_row;
+  reg                 stage7_park;
+  reg                 stage7_seal;
+  reg  [2:0]          stage7_run;
+  reg                 stage7_near_full;
+  reg  [RUNS*3-1:0]   stage7_corrected;
+
+  // edge 8: response
   reg                 response_valid;
   reg  [4:0]          response_slot;
   reg  [2:0]          response_status;
@@ -219,18 +219,42 @@ module l2p_bank #(
       full_threshold <= cfg_full_threshold;
   end
 
-  // request queue
+  // edge 3: register the crossbar request
+  reg         req_valid;
+  reg  [2:0]  req_op;
+  reg  [4:0]  req_slot;
+  reg  [31:2] req_lba;
+  reg  [31:0] req_ppa;
+  reg  [31:0] req_old_ppa;
+
+  always @(posedge clk) begin
+    if (~reset_n)
+      req_valid <= 1'b0;
+    else
+      req_valid <= xb_req_valid;
+  end
+
+  always @(posedge clk) begin
+    req_op <= xb_req_op;
+    req_slot <= xb_req_slot;
+    req_lba <= xb_req_lba;
+    req_ppa <= xb_req_ppa;
+    req_old_ppa <= xb_req_old_ppa;
+  end
+
+  // A request in the input register already holds a credit, so with eight
+  // credits the seven queue entries and the head never overflow.
   wire take;
 
   l2p_bank_queue u_queue (
     .clk          (clk),
     .rst_n        (reset_n),
-    .in_valid     (xb_req_valid),
-    .in_op        (xb_req_op),
-    .in_slot      (xb_req_slot),
-    .in_lba       (xb_req_lba),
-    .in_ppa       (xb_req_ppa),
-    .in_old_ppa   (xb_req_old_ppa),
+    .in_valid     (req_valid),
+    .in_op        (req_op),
+    .in_slot      (req_slot),
+    .in_lba       (req_lba),
+    .in_ppa       (req_ppa),
+    .in_old_ppa   (req_old_ppa),
     .take         (take),
     .head_valid   (head_valid),
     .head_op      (head_op),
@@ -256,7 +280,7 @@ module l2p_bank #(
   wire side_merge;
   wire side_land;
 
-  assign insert_turn = ~clearing & stage6_valid & (stage6_op != 2'd0);
+  assign insert_turn = ~clearing & stage7_valid & (stage7_op != 2'd0);
   assign side_retire = side_kind == SIDE_RETIRE;
   assign side_parked = side_kind == SIDE_PARKED;
   assign side_stopped = side_kind == SIDE_STOPPED;
@@ -267,34 +291,34 @@ module l2p_bank #(
   assign request_turn = ~clearing & ~insert_turn & ~side_turn;
 
   // ordering check on the queue head, then stall select
-  wire insert4;
   wire insert5;
   wire insert6;
-  wire near_full4;
+  wire insert7;
+  wire near_full5;
   wire head_insert;
   wire conflict;
   wire crowded;
   wire advance;
   wire fence_go;
 
-  assign insert4 = stage4_valid & (stage4_op != 2'd0);
   assign insert5 = stage5_valid & (stage5_op != 2'd0);
   assign insert6 = stage6_valid & (stage6_op != 2'd0);
-  assign near_full4 = (stage4_sealed >= RUN_LAST);
+  assign insert7 = stage7_valid & (stage7_op != 2'd0);
+  assign near_full5 = (stage5_sealed >= RUN_LAST);
   assign head_insert = (head_op[1:0] != 2'd0);
 
-  assign conflict = (insert4 & (stage4_bucket == head_bucket))
-                  | (insert5 & (stage5_bucket == head_bucket))
+  assign conflict = (insert5 & (stage5_bucket == head_bucket))
                   | (insert6 & (stage6_bucket == head_bucket))
+                  | (insert7 & (stage7_bucket == head_bucket))
                   | (parked_valid & (parked_bucket == head_bucket));
 
   // Let only one insert that may need a parking place be in flight, so that a third full bucket never finds both the park and stop registers taken.
-  assign crowded = head_insert & ((insert4 & near_full4) | (insert5 & stage5_near_full) | (insert6 & stage6_near_full));
+  assign crowded = head_insert & ((insert5 & near_full5) | (insert6 & stage6_near_full) | (insert7 & stage7_near_full));
 
   // The slot is granted as a read before this check, so a head that stalls leaves its slot unused.
   assign advance = head_valid & ~head_op[2] & request_slot & ~stopped_valid & ~conflict & ~crowded;
   // run a fence once no insert is between its read and its write
-  assign fence_go = request_turn & head_valid & head_op[2] & ~stopped_valid & ~insert4 & ~insert5 & ~insert6;
+  assign fence_go = request_turn & head_valid & head_op[2] & ~stopped_valid & ~insert5 & ~insert6 & ~insert7;
   assign take = advance | fence_go;
 
   // run control table
@@ -318,9 +342,9 @@ module l2p_bank #(
     .head_oldest    (head_oldest),
     .head_sealed    (head_sealed),
     .insert_valid   (table_insert),
-    .insert_bucket  (stage6_bucket),
-    .insert_seal    (stage6_seal),
-    .insert_used    (~stage6_park),
+    .insert_bucket  (stage7_bucket),
+    .insert_seal    (stage7_seal),
+    .insert_used    (~stage7_park),
     .side_select    (side_select),
     .side_oldest    (side_oldest),
     .side_sealed    (side_sealed),
@@ -341,23 +365,23 @@ module l2p_bank #(
     .flush_pending  (flush_pending)
   );
 
-  // edge 4: start the read
+  // edge 5: start the read
   always @(posedge clk) begin
     if (~reset_n)
-      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
     else
-      stage4_valid <= advance;
+      stage5_valid <= advance;
   end
 
   always @(posedge clk) begin
-    stage4_op <= head_op[1:0];
-    stage4_slot <= head_slot;
-    stage4_bucket <= head_bucket;
-    stage4_tag <= head_tag;
-    stage4_ppa <= head_ppa;
-    stage4_old_ppa <= head_old_ppa;
-    stage4_oldest <= head_oldest;
-    stage4_sealed <= head_sealed;
+    stage5_op <= head_op[1:0];
+    stage5_slot <= head_slot;
+    stage5_bucket <= head_bucket;
+    stage5_tag <= head_tag;
+    stage5_ppa <= head_ppa;
+    stage5_old_ppa <= head_old_ppa;
+    stage5_oldest <= head_oldest;
+    stage5_sealed <= head_sealed;
   end
 
   // find the active and next runs and the age order
@@ -369,11 +393,11 @@ module l2p_bank #(
   wire [RUNS*3-1:0]  age;
 
   ecc_encode u_new_code (
-    .data ({1'b1, stage4_tag, stage4_ppa}),
+    .data ({1'b1, stage5_tag, stage5_ppa}),
     .code (new_code)
   );
 
-  assign active_sum = {1'b0, stage4_oldest} + {1'b0, stage4_sealed};
+  assign active_sum = {1'b0, stage5_oldest} + {1'b0, stage5_sealed};
   assign active = (active_sum >= RUN_WRAP) ? active_sum[2:0] - RUN_COUNT : active_sum[2:0];
   assign next = (active == RUN_LAST) ? 3'd0 : active + 3'd1;
 
@@ -381,7 +405,7 @@ module l2p_bank #(
   genvar q;
   generate
     for (r = 0; r < RUNS; r = r + 1) begin : g_age
-      assign age[r*3 +: 3] = (r >= stage4_oldest) ? r[2:0] - stage4_oldest : r[2:0] + RUN_COUNT - stage4_oldest;
+      assign age[r*3 +: 3] = (r >= stage5_oldest) ? r[2:0] - stage5_oldest : r[2:0] + RUN_COUNT - stage5_oldest;
     end
     for (r = 0; r < RUNS; r = r + 1) begin : g_newer
       for (q = 0; q < RUNS; q = q + 1) begin : g_pair
@@ -390,7 +414,7 @@ module l2p_bank #(
     end
   endgenerate
 
-  // edge 5: correct every entry of every run
+  // edge 6: correct every entry of every run
   wire [RUNS*4*57-1:0] decoded;
   wire [RUNS*4-1:0]    corrected;
   wire [RUNS*4-1:0]    uncorrectable;
@@ -417,30 +441,30 @@ module l2p_bank #(
 
   always @(posedge clk) begin
     if (~reset_n)
-      stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
     else
-      stage5_valid <= stage4_valid;
+      stage6_valid <= stage5_valid;
   end
 
   always @(posedge clk) begin
-    stage5_op <= stage4_op;
-    stage5_slot <= stage4_slot;
-    stage5_bucket <= stage4_bucket;
-    stage5_new_code <= new_code;
-    stage5_old_ppa <= stage4_old_ppa;
-    stage5_data <= decoded;
-    stage5_corrected <= corrected;
-    stage5_uncorrectable <= uncorrectable;
-    stage5_active_check <= active_check;
-    stage5_newer <= newer;
-    stage5_active <= active;
-    stage5_next <= next;
-    stage5_has_active <= (stage4_sealed != RUN_COUNT);
-    stage5_can_advance <= (stage4_sealed < RUN_LAST);
-    stage5_near_full <= near_full4;
+    stage6_op <= stage5_op;
+    stage6_slot <= stage5_slot;
+    stage6_bucket <= stage5_bucket;
+    stage6_new_code <= new_code;
+    stage6_old_ppa <= stage5_old_ppa;
+    stage6_data <= decoded;
+    stage6_corrected <= corrected;
+    stage6_uncorrectable <= uncorrectable;
+    stage6_active_check <= active_check;
+    stage6_newer <= newer;
+    stage6_active <= active;
+    stage6_next <= next;
+    stage6_has_active <= (stage5_sealed != RUN_COUNT);
+    stage6_can_advance <= (stage5_sealed < RUN_LAST);
+    stage6_near_full <= near_full5;
   end
 
-  // edge 6: newest match and insert plan
+  // edge 7: newest match and insert plan
   wire              found;
   wire              error;
   wire [31:0]       match_ppa;
@@ -456,13 +480,13 @@ module l2p_bank #(
   l2p_bank_match #(
     .RUNS (RUNS)
   ) u_match (
-    .data                 (stage5_data),
-    .uncorrectable        (stage5_uncorrectable),
-    .tag                  (stage5_new_code[55:32]),
-    .newer                (stage5_newer),
-    .active               (stage5_active),
-    .has_active           (stage5_has_active),
-    .can_advance          (stage5_can_advance),
+    .data                 (stage6_data),
+    .uncorrectable        (stage6_uncorrectable),
+    .tag                  (stage6_new_code[55:32]),
+    .newer                (stage6_newer),
+    .active               (stage6_active),
+    .has_active           (stage6_has_active),
+    .can_advance          (stage6_can_advance),
     .found                (found),
     .error                (error),
     .match_ppa            (match_ppa),
@@ -478,41 +502,41 @@ module l2p_bank #(
   generate
     for (r = 0; r < RUNS; r = r + 1) begin : g_count
       wire [3:0] flags;
-      assign flags = stage5_corrected[r*4 +: 4] & {4{stage5_valid}};
+      assign flags = stage6_corrected[r*4 +: 4] & {4{stage6_valid}};
       assign corrected_rows[r*3 +: 3] = {2'b00, flags[0]} + {2'b00, flags[1]} + {2'b00, flags[2]} + {2'b00, flags[3]};
     end
   endgenerate
 
   always @(posedge clk) begin
     if (~reset_n)
-      stage6_valid <= 1'b0;
+      stage7_valid <= 1'b0;
     else
-      stage6_valid <= stage5_valid;
+      stage7_valid <= stage6_valid;
   end
 
   always @(posedge clk) begin
-    stage6_op <= stage5_op;
-    stage6_slot <= stage5_slot;
-    stage6_bucket <= stage5_bucket;
-    stage6_new_code <= stage5_new_code;
-    stage6_old_ppa <= stage5_old_ppa;
-    stage6_found <= found;
-    stage6_error <= error;
-    stage6_match_ppa <= match_ppa;
-    stage6_active_data <= active_data;
-    stage6_active_check <= stage5_active_check;
-    stage6_active_uncorrectable <= active_uncorrectable;
-    stage6_active_less <= active_less;
-    stage6_active_match <= active_match;
-    stage6_new_row <= new_row;
-    stage6_park <= park;
-    stage6_seal <= seal;
-    stage6_run <= new_row ? stage5_next : stage5_active;
-    stage6_near_full <= stage5_near_full;
-    stage6_corrected <= corrected_rows;
+    stage7_op <= stage6_op;
+    stage7_slot <= stage6_slot;
+    stage7_bucket <= stage6_bucket;
+    stage7_new_code <= stage6_new_code;
+    stage7_old_ppa <= stage6_old_ppa;
+    stage7_found <= found;
+    stage7_error <= error;
+    stage7_match_ppa <= match_ppa;
+    stage7_active_data <= active_data;
+    stage7_active_check <= stage6_active_check;
+    stage7_active_uncorrectable <= active_uncorrectable;
+    stage7_active_less <= active_less;
+    stage7_active_match <= active_match;
+    stage7_new_row <= new_row;
+    stage7_park <= park;
+    stage7_seal <= seal;
+    stage7_run <= new_row ? stage6_next : stage6_active;
+    stage7_near_full <= stage6_near_full;
+    stage7_corrected <= corrected_rows;
   end
 
-  // edge 7: relocation compare, response and insert row
+  // edge 8: relocation compare, response and insert row
   wire        same_ppa;
   wire        applied;
   wire        insert_write;
@@ -524,10 +548,10 @@ module l2p_bank #(
   reg  [4:0]  corrected_sum;
   integer     k;
 
-  assign same_ppa = (stage6_match_ppa == stage6_old_ppa);
-  assign applied = stage6_found & ~stage6_error & same_ppa;
-  assign insert_happens = (stage6_op != 2'd2) | applied;
-  assign insert_write = insert_happens & ~stage6_park;
+  assign same_ppa = (stage7_match_ppa == stage7_old_ppa);
+  assign applied = stage7_found & ~stage7_error & same_ppa;
+  assign insert_happens = (stage7_op != 2'd2) | applied;
+  assign insert_write = insert_happens & ~stage7_park;
 
   generate
     for (r = 0; r < 64; r = r + 1) begin : g_inject
@@ -536,31 +560,31 @@ module l2p_bank #(
   endgenerate
 
   assign inject_flips = inject_mask & {64{inject_armed}};
-  assign insert_code = stage6_new_code ^ inject_flips;
+  assign insert_code = stage7_new_code ^ inject_flips;
 
   l2p_bank_row u_row (
-    .active_data          (stage6_active_data),
-    .active_check         (stage6_active_check),
-    .active_uncorrectable (stage6_active_uncorrectable),
-    .active_less          (stage6_active_less),
-    .active_match         (stage6_active_match),
-    .new_row              (stage6_new_row),
+    .active_data          (stage7_active_data),
+    .active_check         (stage7_active_check),
+    .active_uncorrectable (stage7_active_uncorrectable),
+    .active_less          (stage7_active_less),
+    .active_match         (stage7_active_match),
+    .new_row              (stage7_new_row),
     .new_code             (insert_code),
     .row                  (insert_row)
   );
 
   always @* begin
-    case (stage6_op)
-      2'd0: status = stage6_error ? 3'd5 : (stage6_found ? 3'd0 : 3'd1);
+    case (stage7_op)
+      2'd0: status = stage7_error ? 3'd5 : (stage7_found ? 3'd0 : 3'd1);
       2'd1: status = 3'd2;
-      default: status = stage6_error ? 3'd5 : (~stage6_found ? 3'd1 : (same_ppa ? 3'd3 : 3'd4));
+      default: status = stage7_error ? 3'd5 : (~stage7_found ? 3'd1 : (same_ppa ? 3'd3 : 3'd4));
     endcase
   end
 
   always @* begin
     corrected_sum = 5'd0;
     for (k = 0; k < RUNS; k = k + 1) begin
-      corrected_sum = corrected_sum + {2'b00, stage6_corrected[k*3 +: 3]};
+      corrected_sum = corrected_sum + {2'b00, stage7_corrected[k*3 +: 3]};
     end
   end
 
@@ -570,20 +594,20 @@ module l2p_bank #(
       response_slot <= 5'd0;
       response_status <= 3'd0;
     end else begin
-      response_valid <= stage6_valid & (stage6_op != 2'd3);
-      if (stage6_valid) begin
-        response_slot <= stage6_slot;
+      response_valid <= stage7_valid & (stage7_op != 2'd3);
+      if (stage7_valid) begin
+        response_slot <= stage7_slot;
         response_status <= status;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (stage6_valid) begin
+    if (stage7_valid) begin
       if (status == 3'd3)
-        response_ppa <= stage6_new_code[31:0];
+        response_ppa <= stage7_new_code[31:0];
       else if ((status == 3'd0) | (status == 3'd4))
-        response_ppa <= stage6_match_ppa;
+        response_ppa <= stage7_match_ppa;
       else
         response_ppa <= 32'd0;
     end
@@ -623,7 +647,7 @@ module l2p_bank #(
   wire [2:0]     write_run;
   wire [RUNS-1:0] write_select;
 
-  assign write_run = insert_turn ? stage6_run : (side_merge ? merge_run_now : land_run);
+  assign write_run = insert_turn ? stage7_run : (side_merge ? merge_run_now : land_run);
 
   generate
     for (r = 0; r < RUNS; r = r + 1) begin : g_select
@@ -641,7 +665,7 @@ module l2p_bank #(
     end else if (insert_turn) begin
       if (insert_write)
         ce_next = write_select;
-      addr_next = stage6_bucket;
+      addr_next = stage7_bucket;
       wdata_next = insert_row;
     end else if (side_turn) begin
       addr_next = side_bucket;
@@ -706,8 +730,8 @@ module l2p_bank #(
   wire park_now;
   wire stop_now;
 
-  assign park_now = table_insert & stage6_park & ~parked_valid;
-  assign stop_now = table_insert & stage6_park & parked_valid;
+  assign park_now = table_insert & stage7_park & ~parked_valid;
+  assign stop_now = table_insert & stage7_park & parked_valid;
 
   always @(posedge clk) begin
     if (~reset_n) begin
@@ -733,16 +757,32 @@ module l2p_bank #(
   // Load the held entry without waiting for the relocation compare, which is on the critical path. The valid bit alone decides whether the entry counts.
   wire hold_load;
 
-  assign hold_load = insert_turn & stage6_park;
+  assign hold_load = insert_turn & stage7_park;
 
   always @(posedge clk) begin
     if (hold_load & ~parked_valid) begin
-      parked_bucket <= stage6_bucket;
-      parked_code <= stage6_new_code;
+      parked_bucket <= stage7_bucket;
+      parked_code <= stage7_new_code;
     end
     if (hold_load & parked_valid) begin
-      stopped_bucket <= stage6_bucket;
-      stopped_code <= stage6_new_code;
+      stopped_bucket <= stage7_bucket;
+      stopped_code <= stage7_new_code;
+    end
+  end
+
+  // Register the merge valids at the pins and load the bucket and count
+  // beside them. The count check then runs a cycle later from the register,
+  // and a read still arrives a cycle after the retire it follows.
+  reg retire_arrived;
+  reg read_arrived;
+
+  always @(posedge clk) begin
+    if (~reset_n) begin
+      retire_arrived <= 1'b0;
+      read_arrived <= 1'b0;
+    end else begin
+      retire_arrived <= mg_retire_valid;
+      read_arrived <= mg_read_valid;
     end
   end
 
@@ -753,11 +793,11 @@ module l2p_bank #(
       merge_pending <= 1'b0;
       merge_started <= 1'b0;
     end else begin
-      if (mg_retire_valid & (mg_retire_count != 3'd0))
+      if (retire_arrived & (retire_count != 3'd0))
         retire_pending <= 1'b1;
       else if (side_turn & side_retire)
         retire_pending <= 1'b0;
-      if (mg_read_valid) begin
+      if (read_arrived) begin
         merge_pending <= 1'b1;
         merge_started <= 1'b0;
       end else if (side_turn & side_merge) begin

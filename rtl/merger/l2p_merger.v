@@ -129,8 +129,10 @@ module l2p_merger #(
   reg  [3:0]    retry_limit;
   reg           merge_pause;
 
-  wire          read_valid;
-  wire          retire_valid;
+  wire [3:0]    read_valid;
+  wire [3:0]    retire_valid;
+  wire [23:0]   bank_bucket;
+  wire [11:0]   retire_count;
   wire [5:0]    bucket;
   wire [11:0]   row_count;
   wire [3:0]    load;
@@ -222,6 +224,8 @@ module l2p_merger #(
     .row_data          ({bank3_row_data, bank2_row_data, bank1_row_data, bank0_row_data}),
     .read_valid        (read_valid),
     .retire_valid      (retire_valid),
+    .bank_bucket       (bank_bucket),
+    .retire_count      (retire_count),
     .bucket            (bucket),
     .row_count         (row_count),
     .load              (load),
@@ -238,26 +242,27 @@ module l2p_merger #(
     .evt_bucket_merged (evt_bucket_merged)
   );
 
-  assign bank0_read_valid = read_valid;
-  assign bank1_read_valid = read_valid;
-  assign bank2_read_valid = read_valid;
-  assign bank3_read_valid = read_valid;
-  assign bank0_read_bucket = bucket;
-  assign bank1_read_bucket = bucket;
-  assign bank2_read_bucket = bucket;
-  assign bank3_read_bucket = bucket;
-  assign bank0_retire_valid = retire_valid;
-  assign bank1_retire_valid = retire_valid;
-  assign bank2_retire_valid = retire_valid;
-  assign bank3_retire_valid = retire_valid;
-  assign bank0_retire_bucket = bucket;
-  assign bank1_retire_bucket = bucket;
-  assign bank2_retire_bucket = bucket;
-  assign bank3_retire_bucket = bucket;
-  assign bank0_retire_count = row_count[2:0];
-  assign bank1_retire_count = row_count[5:3];
-  assign bank2_retire_count = row_count[8:6];
-  assign bank3_retire_count = row_count[11:9];
+  // each bank's read and retire share that bank's bucket register
+  assign bank0_read_valid = read_valid[0];
+  assign bank1_read_valid = read_valid[1];
+  assign bank2_read_valid = read_valid[2];
+  assign bank3_read_valid = read_valid[3];
+  assign bank0_read_bucket = bank_bucket[5:0];
+  assign bank1_read_bucket = bank_bucket[11:6];
+  assign bank2_read_bucket = bank_bucket[17:12];
+  assign bank3_read_bucket = bank_bucket[23:18];
+  assign bank0_retire_valid = retire_valid[0];
+  assign bank1_retire_valid = retire_valid[1];
+  assign bank2_retire_valid = retire_valid[2];
+  assign bank3_retire_valid = retire_valid[3];
+  assign bank0_retire_bucket = bank_bucket[5:0];
+  assign bank1_retire_bucket = bank_bucket[11:6];
+  assign bank2_retire_bucket = bank_bucket[17:12];
+  assign bank3_retire_bucket = bank_bucket[23:18];
+  assign bank0_retire_count = retire_count[2:0];
+  assign bank1_retire_count = retire_count[5:3];
+  assign bank2_retire_count = retire_count[8:6];
+  assign bank3_retire_count = retire_count[11:9];
 
   // entry ring
   l2p_merger_ring #(

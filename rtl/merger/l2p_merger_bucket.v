@@ -12,8 +12,10 @@ module l2p_merger_bucket (
   input  wire [3:0]    row_empty,
   input  wire [11:0]   row_run,
   input  wire [1023:0] row_data,
-  output wire          read_valid,
-  output wire          retire_valid,
+  output wire [3:0]    read_valid,
+  output wire [3:0]    retire_valid,
+  output wire [23:0]   bank_bucket,
+  output wire [11:0]   retire_count,
   output wire [5:0]    bucket,
   output wire [11:0]   row_count,
 
@@ -55,10 +57,13 @@ module l2p_merger_bucket (
   reg  [5:0]    chosen;
   reg  [11:0]   count;
   reg  [3:0]    finished;
-  reg           reading;
   reg           retiring;
   reg           sweeping;
   reg           busy;
+  reg  [3:0]    port_read;
+  reg  [3:0]    port_retire;
+  reg  [23:0]   port_bucket;
+  reg  [11:0]   port_count;
 
   wire [7:0]    offer_twice;
   wire [2:0]    offer_turn;
@@ -67,6 +72,7 @@ module l2p_merger_bucket (
   wire [3:0]    finished_next;
   wire          start;
   wire          complete;
+  wire          retire_now;
 
   // register the bank ports
   always @(posedge clk) begin
@@ -99,18 +105,15 @@ module l2p_merger_bucket (
   assign load = in_row_valid & ~in_row_empty & {4{state == READ}};
   assign finished_next = finished | (in_row_valid & in_row_last);
   assign complete = (state == PAGES) & pages_idle & ~next_valid & ~fault;
+  assign retire_now = complete & (|count);
 
   // bucket sequence
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      reading <= 1'b0;
-      retiring <= 1'b0;
       sweeping <= 1'b0;
       busy <= 1'b0;
     end else begin
-      reading <= start;
-      retiring <= complete & (|count);
       sweeping <= 1'b0;
       case (state)
         IDLE: begin
@@ -156,7 +159,6 @@ module l2p_merger_bucket (
 
   always @(posedge clk) begin
     if (start) begin
-      chosen <= in_full_bucket[6*pick +: 6];
       count <= 12'd0;
       finished <= 4'd0;
     end else if (state == READ) begin
@@ -168,8 +170,50 @@ module l2p_merger_bucket (
     end
   end
 
-  assign read_valid = reading;
-  assign retire_valid = retiring;
+  // Keep the working bucket and the merge event apart from the port copies.
+  // Synthesis would otherwise fold them into one copy and load its pin with
+  // the scan logic and the event wire.
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n)
+      retiring <= 1'b0;
+    else
+      retiring <= retire_now;
+    if (start)
+      chosen <= in_full_bucket[6*pick +: 6];
+  end
+
+  // Drive each bank's port from its own registers, because the four port
+  // groups lie up to 110 um apart on the west edge. Each copy has its own
+  // process with the keep attribute, so synthesis neither merges the equal
+  // copies nor folds them as a replicated bit.
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_port
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          port_read[b] <= 1'b0;
+          port_retire[b] <= 1'b0;
+        end else begin
+          port_read[b] <= start;
+          port_retire[b] <= retire_now;
+        end
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (start)
+          port_bucket[6*b +: 6] <= in_full_bucket[6*pick +: 6];
+        port_count[3*b +: 3] <= count[3*b +: 3];
+      end
+    end
+  endgenerate
+
+  assign read_valid = port_read;
+  assign retire_valid = port_retire;
+  assign bank_bucket = port_bucket;
+  assign retire_count = port_count;
   assign bucket = chosen;
   assign row_count = count;
   assign load_data = in_row_data;
