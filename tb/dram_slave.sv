@@ -48,7 +48,7 @@ module dram_slave (
     bit [39:0] address;
     int beats;
     int received;
-    longint start;
+    longint issued;
     bit error;
     bit counted;
   } write_burst_t;
@@ -99,11 +99,11 @@ module dram_slave (
   bit [255:0] beat_data[longint];
   bit [31:0] beat_strobe[longint];
   longint beat_cycle[longint];
-  bit beat_exempt[longint];
+  longint beat_exempt[longint];
   bit [255:0] early_data[$];
   bit [31:0] early_strobe[$];
   bit early_last[$];
-  bit early_exempt[$];
+  longint early_exempt[$];
   longint early_cycle[$];
   int beats_since_last = 0;
   longint early_start = 0;
@@ -128,8 +128,13 @@ module dram_slave (
   longint now = 0;
   bit both_low = 1;
   bit draining = 0;
-  int reset_edges = 0;
+  bit [2:0] reset_history = 3'b111;
+  bit merger_reset = 1;
+  bit cut_edge = 0;
+  bit after_cut = 0;
   bit exempt_beat = 0;
+  bit held_write_address = 0;
+  bit held_read_address = 0;
 
   // Channel values held from the previous edge
   bit aw_wait = 0;
@@ -247,7 +252,7 @@ module dram_slave (
   endfunction
 
   function automatic bit outstanding();
-    return awaiting_data.size() > 0 || early_data.size() > 0 || beats_since_last > 0 || responses.size() > 0 || reads.size() > 0 || bvalid || rvalid;
+    return held_write_address || held_read_address || awaiting_data.size() > 0 || early_data.size() > 0 || beats_since_last > 0 || responses.size() > 0 || reads.size() > 0 || bvalid || rvalid;
   endfunction
 
   function automatic int miss_reads_open();
@@ -299,29 +304,19 @@ module dram_slave (
   // Check a beat's strobes against core resets
   function automatic void check_strobe(write_burst_t burst, longint key);
     bit cut;
-    bit at_edge;
     longint cut_at;
     cut = 0;
-    at_edge = 0;
     cut_at = 0;
     foreach (reset_cuts[r]) begin
-      if (burst.start < reset_cuts[r] && reset_cuts[r] < beat_cycle[key]) begin
+      if (burst.issued <= reset_cuts[r] && reset_cuts[r] < beat_cycle[key] && beat_exempt[key] != reset_cuts[r]) begin
         cut = 1;
         cut_at = reset_cuts[r];
       end
-      if (burst.start < reset_cuts[r] && reset_cuts[r] == beat_cycle[key]) begin
-        at_edge = 1;
-      end
     end
-    if (cut && !beat_exempt[key]) begin
+    if (cut) begin
       if (beat_strobe[key] != 32'd0) begin
         fail($sformatf("DRAM: beat %0d of the write burst at %010h, open when the core reset, has strobes %08h %0d cycles after the reset, not all low",
                        key % PAGE_BEATS, burst.address, beat_strobe[key], beat_cycle[key] - cut_at));
-      end
-    end
-    else if (at_edge || cut) begin
-      if (beat_strobe[key] != 32'd0 && beat_strobe[key] != 32'hFFFF_FFFF) begin
-        fail($sformatf("DRAM: partial strobes %08h on a page write", beat_strobe[key]));
       end
     end
     else if (beat_strobe[key] != 32'hFFFF_FFFF) begin
@@ -356,9 +351,6 @@ module dram_slave (
       beat_strobe[key] = early_strobe[0];
       beat_cycle[key] = early_cycle[0];
       beat_exempt[key] = early_exempt[0];
-      if (early_cycle[0] < burst.start) begin
-        burst.start = early_cycle[0];
-      end
       if (early_last[0] != (burst.received == burst.beats - 1)) begin
         fail($sformatf("DRAM: wlast %0d on beat %0d of a %0d-beat burst at %010h", early_last[0], burst.received, burst.beats, burst.address));
       end
@@ -389,7 +381,7 @@ module dram_slave (
     end
   endfunction
 
-  function automatic void take_write_address();
+  function automatic void take_write_address(longint issued);
     write_burst_t burst;
     bit [27:0] page;
     int busy;
@@ -418,7 +410,7 @@ module dram_slave (
     burst.address = awaddr;
     burst.beats = int'(awlen) + 1;
     burst.received = 0;
-    burst.start = now;
+    burst.issued = issued;
     burst.error = take_fault(FAULT_PAGE_WRITE, awaddr);
     burst.counted = 0;
     write_bursts++;
@@ -520,6 +512,9 @@ module dram_slave (
   end
 
   function automatic void sample_edge();
+    bit held_write;
+    bit held_read;
+
     r_taken = rvalid && rready;
     b_taken = bvalid && bready;
 
@@ -556,42 +551,58 @@ module dram_slave (
       r_stalled = 0;
     end
 
-    // The core enters reset one edge after the pin, because the pin is registered.
-    if (!rst_n) begin
-      reset_edges++;
+    // Cut on the third edge that samples rst_n low, counting the first one, because rst_n is registered at the top and again at the merger.
+    reset_history = {reset_history[1:0], !rst_n};
+    cut_edge = reset_history[2] && !merger_reset;
+    merger_reset = reset_history[2];
+
+    // Let through what was offered by the cut edge. It belongs before the reset, and AXI keeps it on the bus until it is taken.
+    if (after_cut) begin
+      held_write_address = awvalid;
+      held_read_address = arvalid;
+      exempt_beat = wvalid;
+      if (awvalid || arvalid) begin
+        draining = 1;
+      end
+      note($sformatf("DRAM: offered at the cut and let through: write address %0d, read address %0d, write beat %0d", awvalid, arvalid, wvalid));
     end
-    else begin
-      reset_edges = 0;
-    end
-    if ((awvalid && awready) || (arvalid && arready)) begin
-      if (reset_edges > 2) begin
+    after_cut = cut_edge;
+    held_write = held_write_address && awvalid && awready;
+    held_read = held_read_address && arvalid && arready;
+
+    // Check for new requests
+    if ((awvalid && awready && !held_write) || (arvalid && arready && !held_read)) begin
+      if (merger_reset && !cut_edge) begin
         fail("DRAM: new request while the core is in reset");
       end
       else if (draining) begin
         fail("DRAM: new request before every transfer from before the core reset was finished");
       end
     end
+    if (held_write) begin
+      held_write_address = 0;
+    end
+    if (held_read) begin
+      held_read_address = 0;
+    end
 
     // Mark transfers open at the reset
-    if (reset_edges == 2) begin
+    if (cut_edge) begin
       reset_cuts.push_back(now);
+      note($sformatf("DRAM: merger enters reset, %0d write bursts without all data, %0d reads open, taken on this edge: write address %0d, read address %0d",
+                     awaiting_data.size(), reads.size(), awvalid && awready, arvalid && arready));
       if (outstanding()) begin
         draining = 1;
       end
     end
 
-    // AXI keeps a beat already offered unchanged, so the beat on the bus at the reset may keep its strobes.
-    if (reset_edges == 3 && wvalid) begin
-      exempt_beat = 1;
-    end
-
     if (awvalid && awready) begin
-      take_write_address();
+      take_write_address(held_write ? reset_cuts[$] : now);
     end
     if (wvalid && wready) begin
       early_data.push_back(wdata);
       early_strobe.push_back(wstrb);
-      early_exempt.push_back(exempt_beat);
+      early_exempt.push_back(exempt_beat ? reset_cuts[$] : -1);
       exempt_beat = 0;
       early_last.push_back(wlast);
       early_cycle.push_back(now);
@@ -640,11 +651,12 @@ module dram_slave (
 
     if (draining && !outstanding_after_edge()) begin
       draining = 0;
+      note("DRAM: every transfer from before the core reset has finished");
     end
   endfunction
 
   function automatic bit outstanding_after_edge();
-    return awaiting_data.size() > 0 || early_data.size() > 0 || beats_since_last > 0 || responses.size() > 0 || reads.size() > 0 || (bvalid && !b_taken) || (rvalid && !r_taken);
+    return held_write_address || held_read_address || awaiting_data.size() > 0 || early_data.size() > 0 || beats_since_last > 0 || responses.size() > 0 || reads.size() > 0 || (bvalid && !b_taken) || (rvalid && !r_taken);
   endfunction
 
   function automatic void note_page_write(write_burst_t burst);
