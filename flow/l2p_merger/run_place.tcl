@@ -11,6 +11,14 @@ set_flow_dont_use
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup with the clocks still ideal, then the slews of the cells that
+# legalization moved, and legalize again. Register-to-port paths from the
+# single-output scan flops need their drivers sized.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_design
+detailed_placement
 check_placement -verbose
 global_connect
 
