@@ -122,7 +122,11 @@ Bank pipeline model
 
 Every step of this model is one clock edge, with one crossbar request and
 one merger pulse as its inputs. The head of the input queue is the request
-in the bank input register. In the cycle before edge 4 it goes through the
+in the bank input register. The model numbers the edges as the plan did
+before the bank gained its port register, so each edge number below is one
+less than in the hit pipeline of the microarchitecture page. The register
+only delays requests on their way into the queue and changes nothing that
+the model checks. In the cycle before edge 4 it goes through the
 ordering check and stall select, and at edge 4 it reads the SRAM. Edges 5 to
 7 carry the match and the insert plan, the response register is loaded at
 edge 7, and an insert writes its row at edge 8. The SRAM gives one access

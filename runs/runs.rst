@@ -153,3 +153,43 @@ last column.
      - not routed
      - 5,103
      - l2p_top_first_place
+   * - bank-8
+     - ``l2p_bank``
+     - placement
+     - -50.5
+     - -3,455
+     - -10.5
+     - 0
+     - not routed
+     - 3,966
+     - place_port_registers
+   * - bank-9
+     - ``l2p_bank``
+     - placement
+     - -30.8
+     - -46.7
+     - -10.5
+     - 0
+     - not routed
+     - 3,986
+     - place_port_registers
+   * - merger-6
+     - ``l2p_merger``
+     - placement
+     - -95.8
+     - -272
+     - -9.5
+     - 0
+     - not routed
+     - 3,761
+     - place_port_registers
+   * - merger-7
+     - ``l2p_merger``
+     - placement
+     - -53.9
+     - -146
+     - -9.5
+     - 0
+     - not routed
+     - 3,761
+     - place_port_registers

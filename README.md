@@ -22,8 +22,8 @@ corner with ideal clocks.
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -155.8 ps, merger -38.1 ps, top +3.8 ps (placed, ideal clocks) | bank-7, merger-5, top-4 | fef2b13, 00e9f88 |
 | Hold at FF | slack >= 0 | not measured (no clock tree) | | |
-| Hit latency, every bank | at most 12 cycles | 10 cycles in every bank | bench `+test=workload` | 4621e39 |
-| Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload` | 4621e39 |
+| Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | bench `+test=workload` | 3f50ab1 |
+| Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload` | 3f50ab1 |
 | SLVT share per level | at most 28% | bank 17.9%, merger 5.7%, top 12.6% | bank-7, merger-5, top-4 | fef2b13, 00e9f88 |
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.2%, merger 54.2% | bank-7, merger-5 | fef2b13 |
 | Channels between partitions | at most 10 um | 8.21 um | top-4 | 00e9f88 |
