@@ -18,6 +18,11 @@ sdc = ["constraints/l2p_merger.scan_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+# The bench builds the whole top, so it needs the other level's SRAM model too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

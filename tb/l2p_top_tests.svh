@@ -351,6 +351,19 @@
     flush_all(1);
     note("threshold merges done");
 
+    // Merge full rows of random PPAs in every bank
+    set_pause(1);
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int index2 = 40; index2 < 44; index2++) begin
+        for (int n = 0; n < 8; n++) begin
+          void'(send(OP_UPDATE, lba_at(bank2, index2, base_page + 22'd40 + 22'(n / 4), n % 4), $urandom));
+        end
+      end
+    end
+    wait_quiet();
+    flush_all(1);
+    note("random full rows merged");
+
     // Park an insert and stop the bank
     set_pause(1);
     clear_counters();
@@ -541,7 +554,7 @@
     int bit1;
     longint id;
 
-    cycle_limit = 120000;
+    cycle_limit = 250000;
     set_map_base(random_base());
     base_page = 22'h004000 + 22'($urandom_range(4095));
     set_pause(1);
@@ -568,6 +581,56 @@
     end
     expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), "CNT_ECC_CORRECTED after single-bit errors");
     note($sformatf("%0d corrected reads", model.corrected_reads));
+
+    // Inject single-bit errors at every run and slot of every bank
+    for (int round = 0; round < 2; round++) begin
+      for (int bank2 = 0; bank2 < 4; bank2++) begin
+        for (int row = 0; row < model.runs; row++) begin
+          for (int sub = 0; sub < 4; sub++) begin
+            a = lba_at(bank2, 40 + round, base_page + 22'd8 + 22'(row), sub);
+            inject(bank2, 2'b01, $urandom_range(63), 0);
+            void'(update(a));
+            wait_quiet();
+            expect_disarmed();
+            void'(lookup(a));
+            void'(lookup(lba_at(bank2, 40 + round, base_page + 22'd8, 0)));
+            wait_quiet();
+          end
+        end
+        expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), $sformatf("CNT_ECC_CORRECTED after every slot of bank %0d", bank2));
+      end
+    end
+    note($sformatf("every run and slot corrected, %0d corrected reads", model.corrected_reads));
+
+    // Rewrite a row around an uncorrectable entry in every bank
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        index = 44 + trial;
+        d = lba_at(bank2, index, base_page + 22'd16, 0);
+        a = lba_at(bank2, index, base_page + 22'd16, 1 + trial);
+        c = lba_at(bank2, index, base_page + 22'd16, (trial == 2) ? 1 : 3);
+        void'(update(d));
+        wait_quiet();
+        bit0 = $urandom_range(63);
+        bit1 = (bit0 + 1 + $urandom_range(62)) % 64;
+        inject(bank2, 2'b11, bit0, bit1);
+        void'(update(a));
+        wait_quiet();
+        expect_disarmed();
+        void'(update(c));
+        void'(lookup(a));
+        void'(lookup(c));
+        void'(lookup(d));
+        wait_quiet();
+        shadow.delete(a);
+      end
+    end
+    flush_all(1);
+    expect_drop(3, 46);
+    expect_reg(REG_CNT_ECC_DROPPED, 32'(model.dropped), "CNT_ECC_DROPPED after a drop in every bank");
+    reg_write(REG_STATUS, 32'(1 << STATUS_ECC_DROP));
+    set_pause(1);
+    note("uncorrectable rows rewritten in every bank");
 
     // Inject two errors and look up aliases
     bank = $urandom_range(3);
@@ -1197,6 +1260,43 @@
       fail($sformatf("CNT_MERGED reads %0d after a bucket sealed one row with FULL_THRESHOLD clamped to 1", merged));
     end
     set_threshold(2);
+
+    // Hold a full bucket with merge_pause
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "merges before merge_pause");
+    set_pause(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 12; n++) begin
+      void'(update(lba_at(bank, 38, base_page + 22'd16 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    reg_read(REG_CNT_MERGED, merged);
+    bursts = dram.page_read_bursts;
+    for (int n = 0; n < 10; n++) begin
+      cycles(300);
+      read_status(data);
+      if (data[STATUS_MERGE_BUSY]) begin
+        fail("STATUS.merge_busy high while CTRL.merge_pause is set");
+      end
+    end
+    expect_reg(REG_CNT_MERGED, merged, "CNT_MERGED while CTRL.merge_pause is set");
+    if (dram.page_read_bursts != bursts) begin
+      fail("a page was read while CTRL.merge_pause is set");
+    end
+    note("full bucket held by merge_pause");
+
+    // Release the paused merge
+    set_pause(0);
+    data = merged;
+    for (int waited = 0; merged == data && waited < 40; waited++) begin
+      cycles(200);
+      reg_read(REG_CNT_MERGED, merged);
+    end
+    if (merged != data + 1) begin
+      fail($sformatf("CNT_MERGED reads %0d after merge_pause was cleared over a full bucket, expected %0d", merged, data + 1));
+    end
+    if (dram.page_read_bursts == bursts) begin
+      fail("no page read after merge_pause was cleared");
+    end
     finish_run(1);
   endtask
 
