@@ -193,3 +193,13 @@ last column.
      - not routed
      - 3,761
      - place_port_registers
+   * - top-5
+     - ``l2p_top``
+     - placement
+     - +25.2
+     - 0
+     - +4.0
+     - 1,341
+     - not routed
+     - 5,102
+     - l2p_top_place5
