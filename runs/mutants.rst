@@ -54,6 +54,21 @@ draw over all modules:
      - ``l2p_bank_table.v``, ``u_bank1``
      - the sealed-count increment of a fence in that bucket
 
-Each is answered by a better test, not by a change to the design or the
-draw. The figure stands in ``signoff/pending`` until a run catches 26 of
-the 30.
+Each was answered by a better test, not by a change to the design or the
+draw. The threshold run now checks that ``CTRL.merge_pause`` holds a full
+bucket back, the ECC run injects single-bit errors into every slot of every
+run in every bank and double-bit errors with a write-back in every bank,
+and the merge and flush run merges full rows of random 32-bit PPAs in every
+bank. The earlier PPA helper kept a counter in bits 23:0, so bit 21 of an
+entry was never set, which is why mutant 15 lived.
+
+The next run (commit d5eb5ac, 767 s at ``-j 8``) passed both draws::
+
+    survivors over all modules: 1, 5, 15, 20 (26 of 30 caught, 87%)
+    survivors in control logic: 90, 96, 98, 99 (16 of 20 caught, 80%)
+
+The four survivors over all modules still stand: the stopped insert's side
+select in ``u_bank3``, the syndrome bit of one decoder in ``u_bank2`` (the
+random injected bits did not hit that syndrome pattern at run 0, slot 3 of
+that bank), bit 85 of ring row 0, and the uncorrectable write-back check
+bit in ``u_bank2``. They are listed here as weaknesses of the bench.

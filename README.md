@@ -47,11 +47,12 @@ Closed:
   slow corner with ideal clocks. The bank's global placement, its constraint
   checks and its floorplan check run in CI, and so does the early constraint
   check of every level.
+- Mutants at the top pass (26 of 30 over all modules, 16 of 20 in control
+  logic, commit d5eb5ac). The eight survivors are listed in the mutants
+  record as weaknesses of the bench.
 
-Open:
-- Mutants at the top, in `signoff/pending` with its figure: the draw that CI
-  uses caught 24 of 30 over all modules before the last bench additions
-  (85% needed). The control-logic draw passes.
+Open (the project's own checks that are not written or run yet stand in
+`signoff/pending`):
 - The top's congestion estimate shows 1,341 overflows on M5 and M7 (run
   top-5), which must be cleared before detailed routing.
 - Clock trees, routing, GDS, the full sign-off of every level, flat timing,
