@@ -10,7 +10,9 @@ review of the fixed plan found three more cases (S1 to S3).
 Each row names the run that covers it. Bench runs are selected with
 ``+test=NAME`` on the top-level testbench. The Murphi models run with
 ``make model``. A row is closed when its run passes, and the result is
-recorded with the runs. No row has been closed by a run yet.
+recorded with the runs. Every bench run named below passes on commit
+d5eb5ac, and both Murphi models pass. R9 waits for the IR analysis of the
+top, which has not been run. R11 is covered by the first-synthesis record.
 
 .. list-table::
    :header-rows: 1
