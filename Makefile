@@ -6,6 +6,7 @@ JOBS ?= 8
 OUT ?= build
 
 .PHONY: all help bench ci ci-function ci-flow ci-early \
+  ci-function-l2p_top ci-function-l2p_bank ci-function-l2p_merger \
   ci-early-l2p_bank ci-early-l2p_merger ci-early-l2p_top
 
 all: help
@@ -24,13 +25,15 @@ bench:
 ci: ci-function ci-early
 	@echo "ci: done"
 
-# every level's function checks run, even after one of them fails
-ci-function:
-	@status=0; \
-	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(OUT)/signoff/ci_l2p_top || status=1; \
-	$(SIGNOFF) run signoff/l2p_bank.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_bank || status=1; \
-	$(SIGNOFF) run signoff/l2p_merger.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_l2p_merger || status=1; \
-	exit $$status
+# every level's function checks, side by side; make -k runs them all even
+# after one of them fails
+ci-function: ci-function-l2p_top ci-function-l2p_bank ci-function-l2p_merger
+
+ci-function-l2p_top:
+	$(SIGNOFF) run signoff/l2p_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(OUT)/signoff/ci_l2p_top
+
+ci-function-l2p_bank ci-function-l2p_merger: ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/ci_$*
 
 ci-flow: ci-place-l2p_bank synth-l2p_merger synth-l2p_top
 
@@ -48,3 +51,5 @@ ci-early-l2p_top: synth-l2p_top
 -include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
+-include sim/checks.mk
+-include scripts/checks.mk

@@ -557,8 +557,10 @@ Scan
      - Shift enable. Every register shifts on ``clk``.
    * - ``test_mode``
      - in
-     - High in test. Every clock gate then passes every edge while
-       ``scan_en`` is high.
+     - High in test. It has no load in this design, because every clock
+       gate takes ``scan_en`` as its test enable and every reset is
+       synchronous. It is kept so that the test controller's connection
+       does not change if a later version needs it.
    * - ``scan_in[55:0]``, ``scan_out[55:0]``
      - in, out
      - One bit for each chain. Bits 11:0 are the top's own chains, bits

@@ -656,8 +656,8 @@ as driven by a ``BUFx4_ASAP7_75t_R`` and as driving 10 fF.
 
 In ``scan_shift``, ``scan_en`` and ``test_mode`` are held high by case
 analysis. In ``func`` the partitions leave them free, so that the flow
-times and buffers the enable's net. It reaches every flop's SE pin (3,732
-in a bank at run bank-7) through a buffer tree of three levels (about
+times and buffers the enable's net. It reaches every flop's SE pin (3,838
+in a bank at run bank-9) through a buffer tree of three levels (about
 200 ps) and about 70 ps of SE setup, so it gets half the period inside and
 555 ps outside. ``test_mode`` and the scan data ports share that budget,
 because they carry data only while shifting.
@@ -711,8 +711,8 @@ Scan
 The design has full scan with clock gating. The flow swaps every flop for
 its scan twin after synthesis and stitches chains by placement. Each level
 has its own chains of at most about 600 flops, and the top brings every
-chain out to its own ``scan_in`` and ``scan_out`` bit. While ``scan_en`` and
-``test_mode`` are high every clock gate passes every edge.
+chain out to its own ``scan_in`` and ``scan_out`` bit. While ``scan_en`` is
+high every clock gate passes every edge. ``test_mode`` has no load.
 
 .. list-table::
    :header-rows: 1
@@ -731,15 +731,15 @@ chain out to its own ``scan_in`` and ``scan_out`` bit. While ``scan_en`` and
      - 11:0
    * - ``l2p_bank`` k
      - about 3,400
-     - 3,732 (bank-7)
+     - 3,838 (bank-9)
      - 8
-     - 466 to 467
+     - 479 to 480
      - 12 + 8 k to 19 + 8 k
    * - ``l2p_merger``
      - about 7,000
-     - 6,246 (merger-5)
+     - 6,289 (merger-7)
      - 12
-     - 520 to 521
+     - 524 to 525
      - 55:44
 
 There are 12 + 4 x 8 + 12 = 56 chains. The flop estimates came from the
@@ -751,8 +751,9 @@ buffer (about 3,800) and the row intake (about 1,600). The longest chain,
 548 flops, takes 5.5 us to load at 100 MHz. If a level has more flops than
 its chains take at 600, the chains grow, because the scan ports are fixed.
 The first synthesis found 7,312 flops in the merger, which would have
-needed 610 a chain, but the merger as placed in run merger-5 fits within
-600.
+needed 610 a chain, but the merger as placed in run merger-7 fits within
+600. The chain lengths of the bank and the merger were counted by the scan
+shift simulation on the placed databases of runs bank-9 and merger-7.
 
 Measured targets
 ----------------
