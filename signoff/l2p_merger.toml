@@ -70,3 +70,8 @@ input_ns = [0.0, 9.77]
 output_ns = [0.0, 9.77]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "l2p_merger_slot"
+text = ["default: begin"]
+reason = "the staging buffer's state register resets to IDLE and every transition goes to one of the seven named states, so no input reaches the unused code 7"

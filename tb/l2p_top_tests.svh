@@ -323,6 +323,9 @@
     longint stopped_id;
     longint held_id;
     longint other_id;
+    longint held_ids[4];
+    longint pages_before;
+    bit [21:0] page;
     int bank;
     bit [31:0] value;
 
@@ -363,6 +366,21 @@
     wait_quiet();
     flush_all(1);
     note("random full rows merged");
+
+    // Merge one bucket that touches sixteen pages, each of them once
+    set_pause(1);
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        void'(update(lba_at(bank2, 48, base_page + 22'd100 + 22'(4 * bank2 + sub), sub)));
+      end
+    end
+    wait_quiet();
+    pages_before = dram.pages_written;
+    flush_all(1);
+    if (dram.pages_written - pages_before != 16) begin
+      fail($sformatf("a merge of one bucket over 16 pages wrote %0d pages", dram.pages_written - pages_before));
+    end
+    note("one bucket merged over sixteen pages");
 
     // Park an insert and stop the bank
     set_pause(1);
@@ -416,6 +434,69 @@
       fail($sformatf("parked update of LBA %08h not in DRAM after the flush (%08h)", parked_lba, value));
     end
     note("flush over a parked insert done");
+
+    // Park an insert and stop every bank at once
+    set_pause(1);
+    clear_counters();
+    page = base_page + 22'd24;
+    row_lbas.delete();
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int row = 0; row < model.runs; row++) begin
+        for (int sub = 0; sub < 4; sub++) begin
+          row_lbas.push_back(lba_at(bank2, 24, page + 22'(row), sub));
+          row_lbas.push_back(lba_at(bank2, 26, page + 22'(row), sub));
+        end
+      end
+    end
+    foreach (row_lbas[i]) begin
+      void'(update(row_lbas[i]));
+    end
+    wait_quiet();
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      void'(update(lba_at(bank2, 24, page + 22'(model.runs), 0)));
+    end
+    wait_quiet();
+    expect_reg(REG_CNT_PARK, 32'd4, "one insert parked in every bank");
+
+    // A lookup right behind the stopping insert may pass before the stop
+    // takes effect. One sent later, on the stopped LBA, must wait for it.
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      void'(update(lba_at(bank2, 26, page + 22'(model.runs), 1)));
+      void'(lookup(lba_at(bank2, 25, page + 22'd4, 0)));
+    end
+    cycles(40);
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      held_ids[bank2] = lookup(lba_at(bank2, 26, page + 22'(model.runs), 1));
+    end
+    cycles(300);
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      if (board.answered(held_ids[bank2])) begin
+        fail($sformatf("a lookup behind stopped bank %0d was answered while merges were paused", bank2));
+      end
+    end
+    expect_reg(REG_CNT_PARK, 32'd4, "a second insert in every bank stops it without parking");
+
+    // Flush over every parked and stopped insert
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    merge_pause = 0;
+    model.set_pause(0);
+    wait_status(STATUS_FLUSH_BUSY, 0, 100000, "flush over parked and stopped inserts");
+    wait_quiet();
+    model.flush_done();
+    wait_dram_quiet();
+    check_map();
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      parked_lba = lba_at(bank2, 24, page + 22'(model.runs), 0);
+      stopped_lba = lba_at(bank2, 26, page + 22'(model.runs), 1);
+      if (dram.read_word(model.map_address(parked_lba)) != shadow[parked_lba]) begin
+        fail($sformatf("parked update of LBA %08h not in DRAM after the flush", parked_lba));
+      end
+      if (dram.read_word(model.map_address(stopped_lba)) != shadow[stopped_lba]) begin
+        fail($sformatf("stopped update of LBA %08h not in DRAM after the flush", stopped_lba));
+      end
+    end
+    note("flush over parked and stopped inserts in every bank done");
 
     // Flush under traffic
     for (int n = 0; n < 40; n++) begin
@@ -500,10 +581,13 @@
   // ------------------------------------------------------------------
   // ECC injection
 
-  task automatic inject(int bank, bit [1:0] flip, int bit0, int bit1);
+  task automatic inject(int bank, bit [1:0] flip, int bit0, int bit1, bit check = 1);
     bit [31:0] status;
     reg_write(REG_ECC_INJECT, {10'd0, 2'(bank), 2'b00, flip, 2'b00, 6'(bit1), 2'b00, 6'(bit0)});
     model.arm_inject(bank, flip, 6'(bit0), 6'(bit1));
+    if (!check) begin
+      return;
+    end
     read_status(status);
     if (!status[STATUS_INJECT_ARMED]) begin
       fail("STATUS.inject_armed low after an injection was armed");
@@ -546,6 +630,8 @@
 
     bit [31:0] status;
     bit [31:0] older_value;
+    bit [31:0] fixed;
+    bit [31:0] pattern[2];
     bit [23:0] tag;
     int bank;
     int index;
@@ -708,6 +794,96 @@
       fail("the older good delta did not reach DRAM under the uncorrectable one");
     end
 
+    // Correct a single-bit error at every codeword bit of one slot in every bank
+    set_pause(1);
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        void'(update(lba_at(bank2, 60, base_page + 22'd24, sub)));
+      end
+      a = lba_at(bank2, 60, base_page + 22'd24, 3);
+      wait_quiet();
+      for (int position = 0; position < 64; position++) begin
+        inject(bank2, 2'b01, position, 0, 0);
+        id = update(a);
+        void'(lookup(a));
+        wait_done(id);
+      end
+      wait_quiet();
+      expect_disarmed();
+      expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), $sformatf("CNT_ECC_CORRECTED after every bit of bank %0d", bank2));
+    end
+    note("every codeword bit corrected in every bank");
+
+    // Every uncorrectable entry goes in twice with the same data, once with
+    // check bit 0 (codeword bit 57) among its flips and once without, so
+    // that one copy stores that check bit low whatever the code gives it.
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int position = 0; position < 4; position++) begin
+        fixed = $urandom;
+        bit0 = $urandom_range(56);
+        bit1 = (bit0 + 1 + $urandom_range(55)) % 57;
+        for (int variant = 0; variant < 2; variant++) begin
+          index = 48 + 2 * position + variant;
+          a = lba_at(bank2, index, base_page + 22'd32, position);
+
+          // Write the uncorrectable entry at its slot
+          for (int sub = 0; sub < position; sub++) begin
+            void'(update(lba_at(bank2, index, base_page + 22'd32, sub)));
+          end
+          wait_quiet();
+          inject(bank2, 2'b11, (variant == 0) ? 57 : bit0, (variant == 0) ? bit0 : bit1);
+          void'(send(OP_UPDATE, a, fixed));
+          wait_quiet();
+          expect_disarmed();
+
+          // Rewrite its row and look it up
+          for (int sub = position + 1; sub < 4; sub++) begin
+            void'(update(lba_at(bank2, index, base_page + 22'd32, sub)));
+          end
+          if (position == 3) begin
+            void'(update(lba_at(bank2, index, base_page + 22'd32, 1)));
+          end
+          for (int sub = 0; sub < 4; sub++) begin
+            void'(lookup(lba_at(bank2, index, base_page + 22'd32, sub)));
+          end
+          wait_quiet();
+          shadow.delete(a);
+        end
+      end
+    end
+    expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), "CNT_ECC_CORRECTED after uncorrectable write-backs");
+    note("uncorrectable entries written back at every slot");
+
+    // Seal rows behind a corrected entry at every slot. The four banks get
+    // two PPAs and their complements, so that every PPA bit reaches the
+    // merger both high and low with a correctable error beside it.
+    pattern[0] = $urandom;
+    pattern[1] = $urandom;
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int position = 0; position < 4; position++) begin
+        index = (position < 3) ? 56 : 57;
+        for (int sub = 0; sub < 4; sub++) begin
+          if (sub != position) begin
+            void'(update(lba_at(bank2, index, base_page + 22'd40 + 22'(position % 3), sub)));
+          end
+        end
+        wait_quiet();
+        inject(bank2, 2'b01, $urandom_range(63), 0);
+        fixed = pattern[bank2 / 2] ^ {32{bank2[0]}};
+        void'(send(OP_UPDATE, lba_at(bank2, index, base_page + 22'd40 + 22'(position % 3), position), fixed));
+        wait_quiet();
+        expect_disarmed();
+      end
+      void'(lookup(lba_at(bank2, 56, base_page + 22'd40, 0)));
+      void'(lookup(lba_at(bank2, 57, base_page + 22'd40, 3)));
+    end
+    wait_quiet();
+    expect_reg(REG_CNT_ECC_DROPPED, 32'(model.dropped), "CNT_ECC_DROPPED before merging the written-back entries");
+    flush_all(1);
+    expect_reg(REG_CNT_ECC_DROPPED, 32'(model.dropped), "CNT_ECC_DROPPED after merging the written-back entries");
+    expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), "CNT_ECC_CORRECTED after merging corrected entries");
+    note("rows with corrected and uncorrectable entries merged");
+
     // Merge again after a drop
     for (int n = 0; n < 8; n++) begin
       void'(update(lba_at(n % 4, 30, base_page + 22'd4, n / 4)));
@@ -831,19 +1007,25 @@
     end
     resync_after_reset();
 
-    // Fail a page write until the merger stops
+    // Fail the write of the second page of a bucket until the merger stops.
+    // The first page's write response is held back, so the second page
+    // fills the other staging buffer.
     reg_write(REG_RETRY_LIMIT, 32'd0);
     for (int sub = 0; sub < 4; sub++) begin
-      lba = lba_at(sub, 14, base_page + 22'd8, sub);
+      lba = lba_at(sub, 14, base_page + 22'd8 + 22'(sub / 2), sub);
       void'(update(lba));
     end
     wait_quiet();
+    dram.write_latency_min = 300;
+    dram.write_latency_max = 400;
     page_address = model.map_address(lba);
     dram.fail_page_write(page_address, 2, 1);
     model.flush_started();
     reg_write(REG_CTRL, 32'h1);
     wait_status(STATUS_MERGE_FAULT, 1, 20000, "merge_fault after a failed write with RETRY_LIMIT 0");
     expect_reg(REG_FAULT_LOG, {10'd0, page_of(lba)}, "FAULT_LOG after a failed write", 32'h003F_FFFF);
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 40;
     core_reset(10);
     shadow.delete();
     wait_status(STATUS_INIT_BUSY, 0, 400, "init after core reset");
@@ -1297,6 +1479,40 @@
     if (dram.page_read_bursts == bursts) begin
       fail("no page read after merge_pause was cleared");
     end
+
+    // Let a threshold merge retire the sealed rows under an active row
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "merges before the active row test");
+    set_pause(1);
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int n = 0; n < 10; n++) begin
+        void'(update(lba_at(bank2, 44, base_page + 22'd24 + 22'(n / 4), n % 4)));
+      end
+    end
+    wait_quiet();
+    reg_read(REG_CNT_MERGED, merged);
+    data = merged;
+    set_pause(0);
+    for (int waited = 0; merged == data && waited < 40; waited++) begin
+      cycles(200);
+      reg_read(REG_CNT_MERGED, merged);
+    end
+    if (merged != data + 1) begin
+      fail($sformatf("CNT_MERGED reads %0d after a full bucket was released, expected %0d", merged, data + 1));
+    end
+
+    // Look up the deltas left in the active row, overwrite them and look again
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      for (int n = 8; n < 10; n++) begin
+        void'(lookup(lba_at(bank2, 44, base_page + 22'd24 + 22'(n / 4), n % 4)));
+        void'(update(lba_at(bank2, 44, base_page + 22'd24 + 22'(n / 4), n % 4)));
+        void'(lookup(lba_at(bank2, 44, base_page + 22'd24 + 22'(n / 4), n % 4)));
+      end
+      void'(update(lba_at(bank2, 44, base_page + 22'd26, 2)));
+      void'(lookup(lba_at(bank2, 44, base_page + 22'd24, 0)));
+      void'(lookup(lba_at(bank2, 44, base_page + 22'd26, 2)));
+    end
+    wait_quiet();
+    note("active row kept through a threshold merge");
     finish_run(1);
   endtask
 
