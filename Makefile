@@ -50,6 +50,7 @@ ci-early-l2p_top: synth-l2p_top
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/signoff.mk
 -include model/model.mk
 -include sim/checks.mk
 -include scripts/checks.mk

@@ -1,0 +1,35 @@
+# Bank final stage
+
+set stage_start [clock seconds]
+source flow/l2p_bank/setup.tcl
+source flow/lib/route.tcl
+source flow/lib/final.tcl
+source flow/lib/names.tcl
+load_platform $ram_master
+read_db $::env(ROUTED_DB)
+load_parasitics_model
+source flow/l2p_bank/clock.tcl
+source flow/l2p_bank/route.tcl
+read_constraints $func_sdc
+
+# keep cell, net and port names apart for the netlist
+separate_names
+
+# fill the rows and connect the fill's supply pins
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply
+
+# Write the database and the DEF before extraction, which drops the
+# detailed router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+
+# extract and time both corners
+extract_corners $out/6_final.spef
+report_stage 6_final
+report_corner_figures 6_final $stage_start
+report_final_corners $out/reports
+save_layout_image $out/reports/6_final.png

@@ -1,0 +1,59 @@
+# Merger ECO stage
+
+set stage_start [clock seconds]
+source flow/l2p_merger/setup.tcl
+source flow/lib/cts.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
+load_platform $ram_master
+read_db $out/5_3_route.odb
+load_parasitics_model
+set_flow_dont_use
+unset_dont_use [get_lib_cells */SDFH*]
+source flow/l2p_merger/clock.tcl
+source flow/l2p_merger/route.tcl
+source flow/l2p_merger/eco.tcl
+read_constraints $func_sdc
+
+# time the routed block on its global routes, as the repairs see it
+estimate_parasitics -global_routing
+report_stage 5_4_eco_before
+report_corner_figures 5_4_eco_before $stage_start
+
+# Repair with the margins that the extracted timing asks for, new cells
+# placed beside their loads.
+set before [instance_masters]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+unset_dont_use [get_lib_cells $eco_delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+mend_hold $eco_hold_margin $hold_mend_cells $hold_slow_factor global_routing
+set_dont_use [get_lib_cells $eco_delay_cells]
+
+# legalize the new and resized cells alone
+set locked {}
+if {$eco_lock_unchanged} {
+  set locked [lock_unchanged $before]
+}
+detailed_placement
+unlock_instances $locked
+check_placement -verbose
+global_connect
+
+# route the nets of the new and resized cells again
+unroute_changed $before
+global_route -end_incremental -congestion_report_file $out/reports/5_4_eco_congestion.rpt
+detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set markers [count_drc_markers $out/reports/5_4_eco_drc.rpt]
+puts "ECO detailed route: $markers markers left"
+
+# time the result on its global routes and save it
+estimate_parasitics -global_routing
+check_supply
+report_stage 5_4_eco
+report_corner_figures 5_4_eco $stage_start
+set channel [open $out/reports/5_4_eco_figures.txt a]
+puts $channel "drc_markers $markers"
+close $channel
+save_layout_image $out/reports/5_4_eco.png
+write_db $out/5_4_eco.odb
