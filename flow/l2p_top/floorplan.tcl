@@ -54,8 +54,55 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "Die %.3f x %.3f um (%.2f:1), arm %.2f um tall, centre column %.2f um wide" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$north_y - $arm_y}] [expr {$east_x - $column_x}]]
 
+# Return the mean height at which a bank's merge pins must stand to face
+# the merger's pins on the same nets, for a bank origin at 0 in the given
+# orientation.
+proc facing_origin {bank merger merger_y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [[$bank getMaster] getHeight]
+  set sum 0.0
+  set count 0
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match mg_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $merger} {
+        continue
+      }
+      set bank_box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+      set merger_box [[lindex [[$other getMTerm] getMPins] 0] getBBox]
+      set bank_pin [expr {([$bank_box yMin] + [$bank_box yMax]) / 2.0}]
+      if {$orientation eq "MX"} {
+        set bank_pin [expr {$height - $bank_pin}]
+      }
+      set merger_pin [expr {([$merger_box yMin] + [$merger_box yMax]) / 2.0}]
+      set sum [expr {$sum + $merger_y + ($merger_pin - $bank_pin) / $dbu}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "[$bank getName] shares no merge net with [$merger getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The east banks' merge rows cross the channel straight into the merger
+# on M4, so each east bank is moved toward the arm, in steps of 2.16 um
+# that keep its rows and M4 pins on the top's grids, until its merge pins
+# face the merger's. Rows that missed the merger's pins by 10 to 13 um
+# jogged inside the 8 um channel and overflowed M5 and M7 there. The east
+# arm keeps at least east_arm_min for the crossbar wires to those banks.
+set north_east_y [expr {$north_y - [snap_down [expr {$north_y - [facing_origin [lindex $banks 1] $merger $merger_y R0]} + 1.08] 2.16]}]
+set south_east_y [expr {$south_y + [snap_down [expr {[facing_origin [lindex $banks 3] $merger $merger_y MX] - $south_y} + 1.08] 2.16]}]
+set north_east_y [expr {min($north_y, max($north_east_y, $arm_y + $east_arm_min))}]
+set south_east_y [expr {max($south_y, min($south_east_y, $north_east_y - $east_arm_min - $bank_height))}]
+puts [format "East banks at y %.2f and %.2f, east arm %.2f um tall" $north_east_y $south_east_y \
+  [expr {$north_east_y - $south_east_y - $bank_height}]]
+
 # place the partitions
-foreach bank $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+foreach bank $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_east_y $south_y $south_east_y] \
   orientation {R0 R0 MX MX} {
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
 }

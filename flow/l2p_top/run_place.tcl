@@ -11,14 +11,14 @@ set_flow_dont_use
 # buffer every port, then repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # Repair setup with the clocks still ideal, then the slews of the cells
 # that legalization moved, and legalize again.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_connect

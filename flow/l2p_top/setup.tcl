@@ -33,6 +33,7 @@ if {[info exists ::env(PDN_TCL)]} {
 # floorplan
 set core_margin 2.16
 set arm_height 33.0
+set east_arm_min 8.64
 set column_width 30.0
 set channel_width 8.0
 set east_gap 3.24
@@ -50,13 +51,20 @@ set scan_chains 12
 # placement
 set place_density 0.55
 
-# Read the slow and fast Liberty of the cells and of the partition views.
-# The LEFs come from the netlist stage or from the database.
-proc read_timing_views {} {
+# Without a margin, repair_design passed over 51 drivers of the long nets
+# into the partitions, up to 35 ps over the 320 ps slew limit, and
+# counted them as repaired.
+set slew_margin 20
+
+# Read the Liberty of the cells and of the partition views, at the slow
+# and fast corners or at the ones named. The LEFs come from the netlist
+# stage or from the database.
+proc read_timing_views {{corners {slow fast}}} {
   global platform_dir partitions view_dir
   source $platform_dir/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach corner {slow fast} code {SS FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set code [dict get {slow SS fast FF} $corner]
     foreach file [standard_liberty $code] {
       read_liberty -corner $corner $file
     }
@@ -78,6 +86,53 @@ proc free_scan_inputs {} {
 
 proc hold_scan_inputs {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Return a partition's insertion delay in ps, the max_clock_tree_path of
+# its timing view at one corner (SS or FF). A view of a database without a
+# tree gives 0.
+proc partition_insertion {partition code} {
+  global view_dir
+  set channel [open $view_dir/${partition}_$code.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> delay]} {
+    error "$view_dir/${partition}_$code.lib has no max_clock_tree_path on its clock pin"
+  }
+  return $delay
+}
+
+# Write, for every partition at each corner named, the clock arrival at
+# its pin, its own insertion delay and their sum against the top
+# registers' mean arrival, and return the largest offset in ps.
+proc report_partition_clocks {file {corners {slow fast}}} {
+  set channel [open $file w]
+  puts $channel [format "%-10s %-6s %8s %8s %8s %8s %8s" instance corner pin_ps inside_ps sum_ps top_ps offset_ps]
+  set worst 0.0
+  foreach corner $corners {
+    set code [dict get {slow SS fast FF} $corner]
+    set top [mean_clock_arrival clk $corner]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/clk]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrivals clk $corner]} {
+        error "no clk arrival at [$inst getName]/clk at the $corner corner"
+      }
+      set arrival [sta::time_sta_ui [dict get $arrivals clk $corner]]
+      set inside [partition_insertion $master $code]
+      set offset [expr {$arrival + $inside - $top}]
+      set worst [expr {max($worst, abs($offset))}]
+      puts $channel [format "%-10s %-6s %8.1f %8.1f %8.1f %8.1f %8.1f" [$inst getName] $corner $arrival $inside \
+        [expr {$arrival + $inside}] $top $offset]
+    }
+  }
+  close $channel
+  puts [format "Partition clocks against the top's registers: largest offset %.1f ps, table in %s" $worst $file]
+  return $worst
 }
 
 # Set the wire models and the top's routing layers. The platform gives M8

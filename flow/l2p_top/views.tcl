@@ -37,9 +37,11 @@ foreach inst [$block getInsts] {
 }
 read_sdc flow/l2p_top/partition_view.sdc
 
-# Placed databases get wire estimates. A built tree is timed as it
+# A routed database is timed with the SPEF that its final stage
+# extracted, a placed one with wire estimates. A built tree is timed as it
 # stands, and its insertion delay goes into every arc.
 source $platform_dir/setRC.tcl
+set spef [file rootname $::env(PARTITION_ODB)].spef
 set placed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
@@ -47,7 +49,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$placed} {
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "Parasitics read from $spef"
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 if {$::env(CLOCK_TREE_BUILT)} {

@@ -1,0 +1,89 @@
+# Top clock tree stage
+
+source flow/l2p_top/setup.tcl
+source flow/lib/cts.tcl
+read_db $out/4_place.odb
+
+# With both corners in one session, the timer mixes the corners in the
+# latency of csr_clk: a CSR register launched at the slow corner with the
+# fast corner's tree delay and missed hold by 184 ps that a slow corner
+# alone does not show. Every stage after the tree therefore times one
+# corner a session, as sign-off does: setup at the slow corner here, hold
+# at the fast corner in run_hold.tcl.
+read_timing_views slow
+load_top_parasitics
+read_constraints $func_sdc
+free_scan_inputs
+set_flow_dont_use
+source flow/l2p_top/clock.tcl
+
+# stop on an SRAM at this level, which would need a tree of its own
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend srams [$inst getName]
+  }
+}
+if {[llength $srams]} {
+  error "the top holds SRAMs, which this stage does not clock: $srams"
+}
+puts "No SRAM at the top, every macro clock pin is a partition's"
+
+# Remove the delay lines that setup repair strung at placement. The
+# repairs below use sizing alone for the same reason.
+set chains [buffer_chain_cells rebuffer]
+if {[llength $chains]} {
+  remove_buffers {*}$chains
+}
+puts "Buffer chains removed: [llength $chains] cells"
+
+# Build one tree from the clk port over the registers, the clock gates and
+# the partitions' clock pins. The tree builder reads each partition's
+# insertion delay from the clock tree path of its timing view, and clocks
+# the partition's pin that much ahead of the top's registers. Its dummy
+# loads are left out, because it stopped on the dummy cell that it chose,
+# for which it found no layout master (CTS-0118).
+#
+# The tree builder balances the sinks by the timer's clk paths, and finds
+# none to the registers behind the CSR gate while csr_clk is defined on
+# the gate's output (CTS-0179). It then delayed the gate by 18 buffers and
+# clocked those registers 400 ps after the others, so csr_clk is removed
+# for the build and defined again by the SDC below.
+delete_generated_clock [get_clocks csr_clk]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+# propagate the clocks and count the port budgets from the tree, on the
+# tree's wire estimates
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $func_sdc
+free_scan_inputs
+set offset [report_partition_clocks $out/reports/5_1_cts_partition_clocks.txt slow]
+if {$offset > $partition_skew_limit} {
+  puts [format "Partition clocks off the top's registers by %.1f ps, over %d ps" $offset $partition_skew_limit]
+}
+sta::redirect_file_begin $out/reports/5_1_cts_skew.txt
+report_clock_skew -setup -include_internal_latency
+report_clock_skew -hold -include_internal_latency
+sta::redirect_file_end
+
+# Repair setup, then hold at this corner, and legalize the new cells. Hold
+# at the fast corner is repaired in a session of its own (run_hold.tcl).
+repair_timing -setup -setup_margin 0 -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# time the tree at the slow corner, scan inputs held low again
+hold_scan_inputs
+estimate_parasitics -placement
+check_supply
+check_constraints
+report_stage 5_1_cts
+report_partition_clocks $out/reports/5_1_cts_partition_clocks.txt slow
+save_layout_image $out/reports/5_1_cts.png
+write_db $out/5_1_cts_setup.odb
