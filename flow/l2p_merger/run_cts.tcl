@@ -33,13 +33,29 @@ detailed_placement
 # build one tree from one root over the registers, the SRAMs apart
 set detached [detach_macro_clocks clk]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -distance_between_buffers $cts_buffer_distance
 trim_delay_chain clk $cts_trim_delay_buffers
 attach_macro_clocks $detached clk $cts_buffers $macro_halo
 detailed_placement
 
-# propagate the clocks and count the port budgets from the tree
+# propagate the clocks
 set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# delay the early leaves towards one arrival
+lassign [clock_arrival_percentile $balance_percentile] target_slow target_fast
+puts [format "Clock balance target %.1f ps slow, %.1f ps fast" $target_slow $target_fast]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  if {![delay_early_leaves $target_slow $target_fast $balance_cells $balance_tolerance $round]} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Read the SDC again, since the port budgets count from the mean arrival
+# of the balanced tree.
 read_constraints $func_sdc
 check_constraints
 estimate_parasitics -placement
@@ -55,6 +71,11 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 mend_hold $hold_margin $hold_mend_cells $hold_slow_factor placement
 set_dont_use [get_lib_cells $hold_delay_cells]
+detailed_placement
+
+# clock the output registers that still miss their budget early
+estimate_parasitics -placement
+advance_registers [late_output_registers $advance_slack] $advance_cell
 detailed_placement
 check_placement -verbose
 global_connect
