@@ -84,7 +84,8 @@ worse (-27.7 ps, TNS -353) and hold TNS too (-1,719), and that run was
 stopped before global route.
 
 The final settings are those of tree-4, run again as tree-6 after only
-comments had changed, with the same figures.
+comments had changed, with the same figures. Tree-6 is run merger-9 in the
+table of runs.
 
 Fix
 ---

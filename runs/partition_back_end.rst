@@ -109,3 +109,41 @@ The first detailed routes were stopped with the shell that started
 them, the bank's in its fourth round (773 markers) and the merger's in
 its second (24,603). Both were started again from the same global routes, the
 bank at 5 threads and the merger at 6.
+
+Bank detailed route and sign-off
+--------------------------------
+
+The bank's detailed route (``make route-l2p_bank``, 5 threads) took 92
+minutes and ended clean after nine rounds::
+
+    markers by round: 12,859  3,230  2,741  253  66  11  10  10  0
+    Detailed route: 0 markers left
+    [INFO ANT-0002] Found 0 net violations.
+
+The first final stage stopped with ``DPL-0050 No fillers found for
+LVTN``, because the fill list held the RVT fillers alone. It now lists
+the fillers of every threshold flavour. The final database at SS and FF
+with the flow's own extraction reads setup -4.0 ps (TNS -7.9) and hold
++2.2 ps. The GDS passed the via check.
+
+``signoff run signoff/l2p_bank.toml`` on that database (both modes) failed
+three checks, listed in ``signoff/pending``::
+
+    FAIL  structure    unread_input: test_mode
+    FAIL  electrical   slew/func/SS: 4 pins over; worst place4775/A 0.3413 ns (at most 0.32)
+    FAIL  slack        output_setup/func/SS: -0.014438 ns, mg_row_data[147]$_DFFE_PP_/QN to
+                       mg_row_data[147]; 30 of 328 endpoints miss, by 0.1052 ns in all
+                       hold/func/FF: -0.003606 ns, mg_read_bucket[0] to merge_bucket[0]$_DFFE_PP_/D;
+                       14 of 12303 endpoints miss, by 0.03767 ns in all
+
+``test_mode`` has no load by design, and the configuration now allows it
+as an unread input with that reason. Sign-off reads the output paths 10 ps
+worse than the flow's final report, so the ECO stage takes its parasitics
+from an extraction of the routed database and repairs setup with a
+margin of 15 ps. Its first try crashed in ``repair_timing`` while removing
+buffers on the extracted parasitics, so setup is repaired by sizing alone.
+The second try repaired the slews (59 buffers), sized 119 cells and
+inserted 479 hold buffers, and then its detailed route stopped with
+``checkConnectivity break, net xb_req_lba[2]``, on a port net whose
+buffers ``repair_design`` had just changed. The bank's figures are
+therefore those of the database before the ECO.

@@ -1,14 +1,13 @@
 Runs
 ====
 
-Each row is one run of the partition flow (``make place-LEVEL``), read
-from ``reports/4_place_figures.txt`` of its build folder and from the
-global route that the placement stage runs for its congestion estimate.
-Slack is read at the slow corner with ideal clocks, so the hold figure
-means little before the clock tree. Cell area counts the standard cells
-without taps. No run has reached detailed routing, so there is no DRC
-count yet. The record of each run that decided something is named in the
-last column.
+Each row is one run of a level's flow (``make place-LEVEL`` and the
+stages after it), read from the figures file of the last stage it reached
+in its build folder, and for a routed level from its sign-off run. Before
+the clock tree, slack is read at the slow corner with ideal clocks, so the
+hold figure means little there. From the tree on, setup is read at SS and
+hold at FF. Cell area counts the standard cells without taps and fill. The
+record of each run that decided something is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +202,43 @@ last column.
      - not routed
      - 5,102
      - l2p_top_place5
+   * - bank-10
+     - ``l2p_bank``
+     - GDS and sign-off
+     - -14.4 (sign-off, output ports)
+     - -105 (sign-off)
+     - -3.6 (sign-off)
+     - 0
+     - 0
+     - 4,210
+     - partition_back_end
+   * - merger-8
+     - ``l2p_merger``
+     - global route
+     - -17.8
+     - -283
+     - -18.5
+     - 0
+     - not routed
+     - 4,537
+     - partition_back_end
+   * - merger-9
+     - ``l2p_merger``
+     - global route
+     - -12.8
+     - -76
+     - -12.8
+     - 0
+     - not routed
+     - not read
+     - merger_clock_tree
+   * - top-6
+     - ``l2p_top``
+     - global route
+     - 0.0
+     - 0
+     - +14.0 (SS)
+     - 0
+     - not routed
+     - not read
+     - l2p_top_clock_route

@@ -23,6 +23,11 @@ model = ["sim/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every clock gate takes scan_en as its test enable and every reset is synchronous, so test mode needs no pin of its own; the port stays for the test controller's connection"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,6 +8,6 @@ set eco_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 # placement, so that only new and resized cells move.
 set eco_lock_unchanged 1
 
-# Margins of the ECO's repairs on global-route estimates, in ps
-set eco_setup_margin 5
+# Margins of the ECO's repairs on extracted parasitics, in ps
+set eco_setup_margin 15
 set eco_hold_margin 20

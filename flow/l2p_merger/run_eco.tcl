@@ -15,19 +15,23 @@ source flow/l2p_merger/route.tcl
 source flow/l2p_merger/eco.tcl
 read_constraints $func_sdc
 
-# time the routed block on its global routes, as the repairs see it
-estimate_parasitics -global_routing
+# Time the routed block with extracted parasitics at each corner. Global
+# route estimates read the port paths 10 ps better than sign-off did.
+source flow/lib/final.tcl
+extract_corners $out/5_4_eco_before.spef
 report_stage 5_4_eco_before
 report_corner_figures 5_4_eco_before $stage_start
 
 # Repair with the margins that the extracted timing asks for, new cells
-# placed beside their loads.
+# placed beside their loads. Buffer removal crashed in repair_timing on
+# extracted parasitics, so setup is repaired by sizing alone.
 set before [instance_masters]
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
 unset_dont_use [get_lib_cells $eco_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-mend_hold $eco_hold_margin $hold_mend_cells $hold_slow_factor global_routing
+mend_hold $eco_hold_margin $hold_mend_cells $hold_slow_factor placement
 set_dont_use [get_lib_cells $eco_delay_cells]
 
 # legalize the new and resized cells alone

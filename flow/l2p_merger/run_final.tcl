@@ -15,6 +15,13 @@ read_constraints $func_sdc
 # keep cell, net and port names apart for the netlist
 separate_names
 
+# Fill with every threshold flavour, since the placer fills each gap with
+# the flavour of the rows' implant and stops where one is missing.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
 # fill the rows and connect the fill's supply pins
 filler_placement $fill_cells
 check_placement -verbose
