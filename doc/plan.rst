@@ -301,11 +301,12 @@ The widths add up as 2.16 + 125.71 + 30.24 + 125.71 + 8.21 + 45.79 + 3.46 +
 east pins for the DRAM port buffers. The heights add up as
 2.16 + 1.08 + 131.76 + 33.48 + 131.76 + 2.16 = 302.4 um. The south banks
 are mirrored, which turns their M4 pins upside down, so they are moved up
-by whole rows (1.08 um) until those pins fall on the top's M4 tracks. The
-arm is 33.48 um tall over its whole length, which is above the 30 um that
-its west end needs for the pins, and the centre column is 30.24 um wide.
-The only plain channel between partitions is the 8.21 um channel in front
-of the merger, inside the limit of 10 um.
+by whole rows (1.08 um) until those pins fall on the top's M4 tracks. West
+of the centre column the arm is 33.48 um tall, which is above the 30 um
+that its west end needs for the pins, and the centre column is 30.24 um
+wide. The plain channels between partitions are the 8.21 um channel in
+front of the merger and the east part of the arm, described below, both
+inside the limit of 10 um.
 
 Inside a bank the three SRAMs stand in the north part, two in the west
 column and one at the north end of the east column, against the west and
@@ -328,6 +329,16 @@ down to whole 2.16 um steps (278.64 um), and its width follows from the
 area at 54%. The west edge stays free for the rows and the front end's
 ports, and the east edge between the SRAMs (278.6 - 2 x 84 = 110.6 um)
 takes the DRAM port.
+
+The east banks are placed from the merger's pins, not from the arm. Each
+is moved toward the arm in whole 2.16 um steps, rows and M4 tracks kept,
+until its merge pins face the merger's, because the merger's two row
+groups lie 44.6 um apart and the east banks' own merge pins 68.1 um
+apart. With the views of run top-6 bank 1 stands at y 155.52 um and bank 3
+at y 14.04 um, so the arm is 9.72 um tall between the east banks, a plain
+channel within the limit, and keeps its 33.48 um west of the centre
+column. Without this shift 572 row bits jogged inside the 8.21 um channel
+and the top's global route overflowed on M5 and M7.
 
 The east banks' rows cross the channel straight into the merger. The west
 banks' rows are registered once in the centre column and run east over the
