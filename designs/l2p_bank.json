@@ -59,7 +59,18 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=merge_flush",
+      "+test=park",
+      "+test=ecc",
+      "+test=dram_error",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=counters",
+      "+test=threshold",
+      "+test=model_traces"
     ]
   },
   "spec": "doc/plan.rst",

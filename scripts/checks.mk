@@ -1,0 +1,131 @@
+# Project checks: targets that signoff does not measure, and flat timing
+
+OUT ?= build
+CHECKS_OUT ?= $(OUT)/checks
+CHECKS_THREADS ?= 2
+CHECK_LEVELS := l2p_bank l2p_merger l2p_top
+
+.PHONY: targets targets-cases flat-timing flat-timing-cases flat-views-placed \
+  $(addprefix targets-,$(CHECK_LEVELS))
+
+# SLVT share at every level and the channels of the top, on the final
+# database unless LEVEL_TARGETS_DB names another
+define check_level
+$(1)_TARGETS_DB ?= $(OUT)/$(1)/6_final.odb
+targets-$(1):
+	@mkdir -p $(CHECKS_OUT)/logs
+	@echo "== targets $(1) on $$($(1)_TARGETS_DB)"
+	@LEVEL=$(1) DB=$$($(1)_TARGETS_DB) openroad -no_init -exit scripts/check_targets.tcl \
+	  > $(CHECKS_OUT)/logs/targets_$(1).log 2>&1; status=$$$$?; \
+	  grep -E "^(pass|FAIL|note|check_targets)" $(CHECKS_OUT)/logs/targets_$(1).log; \
+	  if [ $$$$status -ne 0 ]; then echo "== targets $(1) FAILED, log $(CHECKS_OUT)/logs/targets_$(1).log"; fi; \
+	  exit $$$$status
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
+
+# every level is judged, even after one of them fails
+targets:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory targets-$$level || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing of the levels' final netlists and parasitics, which a whole
+# signoff run of each level leaves under build/signoff/NAME. Each mode and
+# corner is a session of its own.
+FLAT_SIGNOFF ?= $(OUT)/signoff
+FLAT_BANK_VIEWS ?= $(FLAT_SIGNOFF)/l2p_bank
+FLAT_MERGER_VIEWS ?= $(FLAT_SIGNOFF)/l2p_merger
+FLAT_TOP_VIEWS ?= $(FLAT_SIGNOFF)/l2p_top
+FLAT_CLOCK_TREE_BUILT ?= 1
+FLAT_MODES ?= func scan_shift
+FLAT_CORNERS ?= SS FF
+FLAT_SDC ?=
+FLAT_OUT ?= $(CHECKS_OUT)/flat
+
+flat_env = BANK_VIEWS=$(FLAT_BANK_VIEWS) MERGER_VIEWS=$(FLAT_MERGER_VIEWS) TOP_VIEWS=$(FLAT_TOP_VIEWS) \
+  CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) SDC=$(FLAT_SDC)
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "== flat timing $$mode $$corner"; \
+	    $(flat_env) MODE=$$mode CORNER=$$corner REPORT_DIR=$(FLAT_OUT)/$$mode/$$corner \
+	      sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	      > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(pass|FAIL|note|boundary|flat_timing|Error)" $(FLAT_OUT)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "== flat timing FAILED, logs in $(FLAT_OUT)"; fi; \
+	exit $$status
+
+# Netlists and wire estimates from the placed databases, laid out as a
+# signoff run leaves them, for flat timing before the levels are routed:
+#   make flat-views-placed
+#   make flat-timing FLAT_SIGNOFF=build/checks/placed FLAT_CLOCK_TREE_BUILT=0
+flat-views-placed:
+	@for level in $(CHECK_LEVELS); do \
+	  echo "== placed views $$level"; \
+	  mkdir -p $(CHECKS_OUT)/placed/$$level $(CHECKS_OUT)/logs; \
+	  LEVEL=$$level DB=$(OUT)/$$level/4_place.odb VIEW_OUT=$(CHECKS_OUT)/placed/$$level \
+	    PARTITION_VIEWS=$(OUT)/l2p_top/views THREADS=$(CHECKS_THREADS) \
+	    openroad -no_init -exit scripts/export_placed_views.tcl > $(CHECKS_OUT)/logs/export_$$level.log 2>&1 \
+	    || { tail -20 $(CHECKS_OUT)/logs/export_$$level.log; exit 1; }; \
+	  tail -1 $(CHECKS_OUT)/logs/export_$$level.log; \
+	done
+
+# Run a command that must fail on a bad input, with the item that must
+# fail. A pass, or a failure of some other kind, stops the target.
+define expect_failure
+	@echo "== case $(1)"
+	@mkdir -p $(CHECKS_OUT)/cases
+	@if $(2) > $(CHECKS_OUT)/cases/$(1).log 2>&1; then \
+	  echo "== case $(1): the check passed a bad input, log $(CHECKS_OUT)/cases/$(1).log"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(CHECKS_OUT)/cases/$(1).log || true
+	@grep -qE "$(3)" $(CHECKS_OUT)/cases/$(1).log \
+	  || { echo "== case $(1): failed, but not on $(3)"; exit 1; }
+	@echo "== case $(1): failed on $(3), as it must"
+endef
+
+# Bad inputs for the target checks, made from the databases that the
+# checks read
+slvt_case = $(MAKE) --no-print-directory targets-l2p_bank l2p_bank_TARGETS_DB=$(CHECKS_OUT)/cases/l2p_bank.slvt_heavy.odb
+channel_case = $(MAKE) --no-print-directory targets-l2p_top l2p_top_TARGETS_DB=$(CHECKS_OUT)/cases/l2p_top.wide_channel.odb
+absent_case = $(MAKE) --no-print-directory targets-l2p_merger l2p_merger_TARGETS_DB=$(CHECKS_OUT)/cases/absent.odb
+
+targets-cases:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@DB=$(l2p_bank_TARGETS_DB) BAD_DB=$(CHECKS_OUT)/cases/l2p_bank.slvt_heavy.odb \
+	  openroad -no_init -exit tests/cases/l2p_bank.slvt_heavy.tcl > $(CHECKS_OUT)/cases/make_slvt_heavy.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/cases/make_slvt_heavy.log; exit 1; }
+	$(call expect_failure,slvt_heavy,$(slvt_case),^FAIL cells/slvt)
+	@DB=$(l2p_top_TARGETS_DB) BAD_DB=$(CHECKS_OUT)/cases/l2p_top.wide_channel.odb \
+	  openroad -no_init -exit tests/cases/l2p_top.wide_channel.tcl > $(CHECKS_OUT)/cases/make_wide_channel.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/cases/make_wide_channel.log; exit 1; }
+	$(call expect_failure,wide_channel,$(channel_case),^FAIL channel/)
+	$(call expect_failure,missing_database,$(absent_case),^FAIL inputs)
+
+# Bad inputs for flat timing, each in one functional session at the slow
+# corner on the inputs that flat-timing reads
+flat_case = $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT=$(CHECKS_OUT)/cases/$(1)/flat
+no_spef_case = $(call flat_case,no_spef) FLAT_MERGER_VIEWS=$(CHECKS_OUT)/cases/no_spef/l2p_merger
+cut_spef_case = $(call flat_case,cut_spef) FLAT_MERGER_VIEWS=$(CHECKS_OUT)/cases/cut_spef/l2p_merger
+wrong_netlist_case = $(call flat_case,wrong_netlist) FLAT_BANK_VIEWS=$(FLAT_MERGER_VIEWS)
+hold_margin_case = $(call flat_case,hold_margin) FLAT_SDC=tests/cases/l2p_top.func.hold_margin.sdc
+
+flat-timing-cases:
+	@rm -rf $(CHECKS_OUT)/cases/no_spef $(CHECKS_OUT)/cases/cut_spef
+	@mkdir -p $(CHECKS_OUT)/cases/no_spef/l2p_merger/layout
+	@cp $(FLAT_MERGER_VIEWS)/layout/final.v $(CHECKS_OUT)/cases/no_spef/l2p_merger/layout/
+	$(call expect_failure,no_spef,$(no_spef_case),^FAIL inputs)
+	@mkdir -p $(CHECKS_OUT)/cases/cut_spef/l2p_merger/layout $(CHECKS_OUT)/cases/cut_spef/l2p_merger/parasitics
+	@cp $(FLAT_MERGER_VIEWS)/layout/final.v $(CHECKS_OUT)/cases/cut_spef/l2p_merger/layout/
+	@SPEF=$(FLAT_MERGER_VIEWS)/parasitics/SS.spef BAD_SPEF=$(CHECKS_OUT)/cases/cut_spef/l2p_merger/parasitics/SS.spef \
+	  tclsh tests/cases/l2p_merger.cut_spef.tcl
+	$(call expect_failure,cut_spef,$(cut_spef_case),^FAIL parasitics)
+	$(call expect_failure,wrong_netlist,$(wrong_netlist_case),^FAIL link)
+	$(call expect_failure,hold_margin,$(hold_margin_case),^FAIL hold/func/SS)
