@@ -77,10 +77,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   but its detailed route stopped on a connectivity break.
 - The bank's sign-off run also failed mutants (17 of 30), because the
   partitions' benches ran the workload alone. They now run all twelve runs
-  of the top's bench, and the bank's whole run has not been repeated. Its
-  `record` check has no row in `runs/signoff.csv` until a run with
-  `--record` is committed. `test_mode`, which has no load, is now allowed
-  as an unread input.
+  of the top's bench, and pass in CI that way, but the bank's whole run has
+  not been repeated. Its `record` check failed for want of a row in
+  `runs/signoff.csv`, which the sign-off command then wrote from a run of
+  the layout and timing checks with `--record` on the same database.
+  `test_mode`, which has no load, is now allowed as an unread input.
 - The merger's clock tree places its port registers up to 55 ps from the
   mean arrival, against 30 ps allowed, which sets both its setup and hold
   misses and its density (63.6% after the tree). Its detailed route has not
