@@ -182,3 +182,16 @@ mode. ``test_mode`` has no load in any level, since every clock gate takes
 it. The four-state run covers one reset of both domains with idle ports;
 a reset of one domain alone starts from known state and is left to the
 testbench.
+
+Routed bank
+-----------
+
+``make scan-shift-sim-l2p_bank`` on the bank's routed database of run
+bank-10 (``6_final.odb``) passed in Verilator and Icarus::
+
+    scan_shift: 8 chains, longest 480 flops, shifting 608 cycles
+    scan_shift: PASS 8 chains
+    == scan-shift-sim l2p_bank passed on 6_final
+
+The merger and the top have no routed database yet, so the check has not
+run on them at that stage.
