@@ -105,7 +105,7 @@ and the top, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 35 minutes on 15 cores |
+| `make ci` | everything CI runs, in about 20 minutes on 15 cores (1,225 s from a clean clone with an empty HOME, commit 39f7f0d) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
