@@ -36,8 +36,10 @@ level).
 
 A gap between two partitions that face each other is judged by what lies
 between them. The gap between the bank columns is the centre column and
-the gap between the bank rows is the arm, both regions of the top's own
-logic, which must be at least 30 um. Every other gap is a plain channel.
+the gap between the west banks is the arm, both regions of the top's own
+logic, each at least 30 um wide. Every other gap is a plain channel,
+including the arm's east part, since the east banks were moved toward it
+to face the merger's row pins.
 
 Commands
 --------
@@ -72,39 +74,77 @@ commit 33f4208 (332 s)::
     PASS  goals        2 of 2 items passed, 0 s
     figures: bench_hit_latency_cycles=11 bench_hit_requests_per_kcycle=1000 ...
 
-Targets on the placed databases
--------------------------------
+Targets
+-------
 
 No level had a final database when the checks were written, so they were
-run on the placed ones (bank-9, merger-7, top-5).
+first run on the placed ones (bank-9, merger-7, top-5), then on the latest
+of each level: the bank's final database (bank-10), and the merger's and
+the top's after global routing (the top's is top-6).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Database
      - Item
      - Figure
      - Limit
    * - ``l2p_bank``
+     - 4_place (bank-9)
      - SLVT
      - 19.7% (5,203 of 26,422)
      - 28%
+   * - ``l2p_bank``
+     - 6_final (bank-10)
+     - SLVT
+     - 20.6% (5,782 of 28,050)
+     - 28%
    * - ``l2p_merger``
+     - 4_place (merger-7)
      - SLVT
      - 5.6% (1,136 of 20,121)
      - 28%
+   * - ``l2p_merger``
+     - 5_2_grt
+     - SLVT
+     - 4.9% (1,334 of 27,286)
+     - 28%
    * - ``l2p_top``
+     - 4_place (top-5)
      - SLVT
      - 12.6% (3,907 of 31,038)
      - 28%
    * - ``l2p_top``
+     - 5_2_grt (top-6)
+     - SLVT
+     - 11.7% (4,476 of 38,290)
+     - 28%
+   * - ``l2p_top``
+     - 5_2_grt (top-6)
      - channels ``u_bank1`` and ``u_bank3`` to ``u_merger``
      - 8.21 um
      - 10 um
    * - ``l2p_top``
+     - 5_2_grt (top-6)
+     - channel ``u_bank3`` to ``u_bank1`` (arm, east part)
+     - 9.72 um
+     - 10 um
+   * - ``l2p_top``
+     - 5_2_grt (top-6)
      - centre column, arm
      - 30.24 um, 33.48 um
      - at least 30 um
+
+The final bank holds 252,337 instances, fillers included, and the final
+stage's own figures count them all, which puts its SLVT share near 2%.
+The target script leaves the fillers out.
+
+The first version of the script took the whole gap between the bank rows
+as the arm. On top-6 it then failed the 9.72 um gap between the east
+banks as an arm narrower than 30 um, although the floorplan makes it a
+plain channel. It now takes only the gap between the west banks as the
+arm.
 
 Flat timing on the placed databases
 -----------------------------------
@@ -142,34 +182,91 @@ Each session took about 2.5 minutes.
      - 0
      - +0.1
 
-The worst setup path lies inside ``u_bank0``
-(``mg_row_data[213]`` to itself), the same -30.8 ps that the bank's own
-placement reports, so the wires between the levels add no worse path.
-The worst path through each boundary had at least 43.0 ps of setup slack
+The worst setup path lies inside ``u_bank0`` (``mg_row_data[213]`` to
+itself), the same -30.8 ps that the bank's own placement reports. The
+worst path through each boundary had at least 43.0 ps of setup slack
 (``u_bank1``) and 5.4 ps of hold slack (``u_merger`` at FF) in ``func``.
 
-Every session failed, on its parasitics as well as on the setup miss
-above::
+Every session failed on its parasitics as well::
 
     FAIL spef_names: 248527 names matched nothing Warning 1652: .../l2p_bank/parasitics/SS.spef line 102885, pin _00786__tree0_0:0 not found.
     FAIL parasitics: 0 loaded drivers unannotated , 3119 partially annotated _40943_/Y _40944_/Y ...
 
-The partitions' own fanout trees give each buffer and its output net the
-same name (``scan_en_tree0_0``). OpenSTA's SPEF reader takes an internal
-node ``NET:N`` as a pin of an instance whenever an instance of that name
-exists, so every node of those nets is dropped. This holds for any SPEF of
-these databases, extracted or estimated. With those nets renamed in a
-scratch copy, every name was read and 61 drivers stayed partly annotated,
-for two causes in the databases:
+The placed databases had three faults that a flat run cannot read past:
 
-- Scan stitching moves each ``scan_out`` port to the end of its chain and
-  leaves the old net with the port's name (6 nets in the bank, 5 in the
-  merger, 12 at the top). ``write_verilog`` then ties that net to the
-  port, so the netlist has a second driver on it.
-- The merger drives ``bankN_read_bucket`` and ``bankN_retire_bucket`` from
-  one net, and its tie cells drive several DRAM ports each. OpenSTA joins
-  a partition's net to one net of the top only, so the wires and loads
-  behind the second port are left out.
+- The partitions' fanout trees gave each buffer and its output net the
+  same name (``scan_en_tree0_0``). OpenSTA's SPEF reader takes an internal
+  node ``NET:N`` as a pin of an instance whenever an instance of that name
+  exists, so every node of those nets was dropped.
+- Scan stitching moved each ``scan_out`` port to the end of its chain and
+  left the old net with the port's name (6 nets in the bank, 5 in the
+  merger, 12 at the top). ``write_verilog`` then tied that net to the
+  port, which gave the port a second driver.
+- The merger drove ``bankN_read_bucket`` and ``bankN_retire_bucket`` from
+  one net. OpenSTA joins a partition's net to one net of the top only, so
+  the wires and loads behind the second port were left out.
+
+The final stage of every level now renames cells and nets that share a
+name, and the partitions buffer their ports, which clears all three. The
+bank's final SPEF (from ``signoff run signoff/l2p_bank.toml --only
+parasitics``, in 325 s) was read with no unmatched name, and every net of
+the four banks was joined to the top's. Tie cells that drive two ports
+remain in the merger, so their constant nets are counted apart and do not
+fail the item.
+
+Flat timing with clock trees
+----------------------------
+
+The next run took the bank's final views and the merger's and the top's
+databases after global routing (5_2_grt), with placement estimates, and
+timed the clock trees of both levels together. The merger's names were
+separated in a scratch copy first. The top's 12 ``scan_out`` nets still
+failed the parasitics item, and its tree had no hold repair yet, so most
+hold misses below lie inside the top. Each session took about 6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst boundary path (ps)
+   * - ``func``
+     - SS
+     - -161.5
+     - -10.2
+     - setup -161.5 (``u_merger``)
+   * - ``func``
+     - FF
+     - +115.5
+     - -76.7
+     - hold -27.2 (``u_merger``)
+   * - ``scan_shift``
+     - SS
+     - +5,165.1
+     - -322.1
+     - hold -270.3 (``u_bank1``)
+   * - ``scan_shift``
+     - FF
+     - +5,445.5
+     - -252.4
+     - hold -174.5 (``u_bank1``)
+
+The worst setup path is one that only a flat run sees. It runs from the
+top's ``scan_in[53]`` pin on the west edge straight across the die into
+the merger, where the merger's own hold buffer (``HB4xp67``, 319 ps)
+stands before the first flop of the chain::
+
+    444.0 1051.9 v input external delay
+    214.8 1332.6 v u_merger/hold6414/A (HB4xp67_ASAP7_75t_R)
+    319.4 1652.0 v u_merger/hold6414/Y (HB4xp67_ASAP7_75t_R)
+   1726.6        data arrival time
+   -161.5        slack (VIOLATED)
+
+In ``scan_shift`` all 40 paths of the hold report (the worst 20 of each
+clock) start at a register of the top on ``csr_clk``. The 20 of ``clk``
+end in the top or in a bank.
 
 Bad inputs
 ----------
@@ -177,6 +274,12 @@ Bad inputs
 Each check was seen to fail on an input made bad on purpose. The make
 targets build the bad input from the same databases or views that the
 checks read, run the check, and stop unless it fails on the expected item.
+The target cases last ran on bank-10's final database and top-6 (and
+before that on bank-9 and top-5, with the same verdicts)::
+
+    make targets-cases l2p_bank_TARGETS_DB=build/l2p_bank/6_final.odb \
+      l2p_top_TARGETS_DB=build/l2p_top/5_2_grt.odb
+    make flat-timing-cases FLAT_SIGNOFF=build/checks/placed_renamed FLAT_CLOCK_TREE_BUILT=0
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +289,7 @@ checks read, run the check, and stop unless it fails on the expected item.
      - What failed
    * - SLVT above the limit
      - tests/cases/l2p_bank.slvt_heavy.tcl
-     - ``FAIL cells/slvt: 59.8% SLVT (15813 of 26422 cells)``
+     - ``FAIL cells/slvt: 60.3% SLVT (16916 of 28050 cells)``
    * - merger moved 4 um east
      - tests/cases/l2p_top.wide_channel.tcl
      - ``FAIL channel/u_bank1_u_merger: ... plain channel 12.21 um wide``, and the same for ``u_bank3``
@@ -201,12 +304,19 @@ checks read, run the check, and stop unless it fails on the expected item.
      - ``FAIL parasitics: 1990 loaded drivers unannotated``
    * - merger netlist in place of the bank's
      - none
-     - ``FAIL link: ... module l2p_bank not found. Creating black box for u_bank0.``
+     - ``FAIL link: 1 modules or cells without a definition, ... module l2p_bank not found. Creating black box for u_bank0.``
    * - 300 ps of hold uncertainty
      - tests/cases/l2p_top.func.hold_margin.sdc
      - ``FAIL hold/func/SS: WNS -276.3 ps``
 
-The flat cases ran on the renamed scratch views, where the parasitics item
-otherwise fails on 61 partly annotated drivers only. The first try of the
-wrong netlist went on to time a design with an empty bank after the link
-had failed; the script now stops there.
+The flat cases ran with ideal clocks on the placed views, with the
+fanout trees' nets renamed in a scratch copy as the final stage now
+renames them. On these views the base run already fails setup (-30.8 ps)
+and the parasitics item (59 partly annotated drivers, the top's
+``scan_out`` nets and the merger's shared outputs). The cut SPEF case is
+told apart by its 1,990 unannotated drivers against none, and the hold
+margin case by its hold slack of -276.3 ps against +15.7 ps. The first try of the wrong
+netlist went on to time a design with empty banks after the link had
+failed, and the script now stops there. A run on databases with clock
+trees stopped with a Tcl error on the tree's dummy loads, whose output
+pins have no net, and such a driver now counts as one without a load.

@@ -73,8 +73,10 @@ puts "note left out as physical only: [lsort $physical]"
 # Channels between partitions, top only. Two partitions face each other
 # when their spans overlap on one axis and no third partition lies
 # between them. The gap between the bank columns is the centre column and
-# the gap between the bank rows is the arm, both regions of the top's own
-# logic. Every other gap is a plain channel.
+# the gap between the west banks is the arm, which holds the front end
+# and the west edge's pins. Both are regions of the top's own logic.
+# Every other gap is a plain channel, the arm's east part between the
+# east banks included.
 if {$level eq "l2p_top"} {
   set partitions {}
   foreach inst [$block getInsts] {
@@ -98,6 +100,15 @@ if {$level eq "l2p_top"} {
     set box [$inst getBBox]
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   }
+
+  # find the west edge of the bank columns
+  set west_edge {}
+  foreach inst $partitions {
+    if {[[$inst getMaster] getName] eq "l2p_bank"} {
+      lappend west_edge [lindex [box_um $inst] 0]
+    }
+  }
+  set west_edge [tcl::mathfunc::min {*}$west_edge]
 
   set gaps 0
   foreach first $partitions {
@@ -137,9 +148,10 @@ if {$level eq "l2p_top"} {
       # judge the gap as a region of logic or as a plain channel
       incr gaps
       set both_banks [expr {[[$first getMaster] getName] eq "l2p_bank" && [[$second getMaster] getName] eq "l2p_bank"}]
+      set west [expr {abs($ax0 - $west_edge) < 0.01 && abs($bx0 - $west_edge) < 0.01}]
       set pair "[$first getName] to [$second getName]"
       set where [format "x %.2f to %.2f, y %.2f to %.2f" $sx0 $sx1 $sy0 $sy1]
-      if {$both_banks} {
+      if {$both_banks && ($axis eq "x" || $west)} {
         set region [expr {$axis eq "x" ? "centre column" : "arm"}]
         verdict [expr {$gap >= $target(region_um)}] region/[string map {" " _} $region]/[$first getName]_[$second getName] \
           [format "%s, %s %.2f um wide (%s), at least %.0f um" $pair $region $gap $where $target(region_um)]

@@ -111,8 +111,9 @@ verdict [expr {!$failed && ![llength $unmatched]}] constraints \
 
 # Every driver with a load must carry parasitics. The report lists the
 # drivers without them or with part of their loads, and a line that
-# does not parse fails the item. Drivers without loads are counted apart.
-# A top port names its own net, as in any Verilog netlist.
+# does not parse fails the item. Drivers without loads are counted apart,
+# and so are tie cells, whose constant nets change no path. A top port
+# names its own net, as in any Verilog netlist.
 proc loads {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
@@ -130,6 +131,13 @@ proc loads {name} {
   }
   $pins finish
   return $count
+}
+proc tied {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 0
+  }
+  return [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]
 }
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -158,11 +166,14 @@ if {[dict size $listed] != 2 || [llength $unparsed]} {
   foreach kind {unannotated {partially unannotated}} {
     set loaded($kind) {}
     set unloaded($kind) 0
+    set ties($kind) 0
     foreach name [dict get $listed $kind] {
-      if {[loads $name]} {
-        lappend loaded($kind) $name
-      } else {
+      if {![loads $name]} {
         incr unloaded($kind)
+      } elseif {[tied $name]} {
+        incr ties($kind)
+      } else {
+        lappend loaded($kind) $name
       }
     }
     if {[llength [dict get $listed $kind]] != [dict get $stated $kind]} {
@@ -174,6 +185,7 @@ if {[dict size $listed] != 2 || [llength $unparsed]} {
   verdict [expr {![llength $bare] && ![llength $partial]}] parasitics \
     "[llength $bare] loaded drivers unannotated [lrange $bare 0 4], [llength $partial] partially annotated [lrange $partial 0 4]"
   puts "note drivers without a load: $unloaded(unannotated) unannotated, $unloaded(partially\ unannotated) partially annotated"
+  puts "note tie cells: $ties(unannotated) unannotated, $ties(partially\ unannotated) partially annotated"
 }
 
 # worst paths and slack
