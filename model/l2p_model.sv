@@ -29,6 +29,7 @@ package l2p_model_pkg;
     bit [31:0] lba;
     bit [31:0] ppa;
     int row;
+    int run;
     int slot;
   } entry_t;
 
@@ -412,6 +413,7 @@ package l2p_model_pkg;
       entry.ppa = ppa;
       entry.slot = 0;
       entry.row = -1;
+      entry.run = -1;
 
       // Queue behind a parked insert
       if (!jb.loose && jb.waiting.size() > 0) begin
@@ -436,6 +438,7 @@ package l2p_model_pkg;
         foreach (jb.entries[i]) begin
           if (jb.entries[i].row == active && jb.entries[i].kind == SLOT_VALID && jb.entries[i].lba == entry.lba) begin
             jb.entries[i].ppa = entry.ppa;
+            jb.entries[i].run = jb.run_known ? (active % runs) : -1;
             jb.refresh_row(active);
             apply_flips(jb, i, flips);
             return;
@@ -473,7 +476,10 @@ package l2p_model_pkg;
         return;
       end
 
+      // Note the run while the bucket's rows are followed exactly. A merge
+      // that drops the entry logs that run.
       entry.row = active;
+      entry.run = jb.run_known ? (active % runs) : -1;
       jb.entries.push_back(entry);
       index = jb.entries.size() - 1;
       jb.refresh_row(active);
@@ -706,7 +712,7 @@ package l2p_model_pkg;
                   dropped++;
                   drop.bank = bank;
                   drop.bucket = bucket;
-                  drop.run = jb.run_known ? (row % runs) : -1;
+                  drop.run = jb.entries[i].run;
                   drop.slot = jb.entries[i].slot;
                   last_drops.push_back(drop);
                 end

@@ -89,6 +89,9 @@ module dram_slave (
   int fixed_read_latency = -1;
   int miss_latency_min = -1;
   int miss_latency_max = -1;
+  int slow_miss_id = -1;
+  int slow_miss_latency = 0;
+  int page_miss_latency[bit [27:0]];
   int ready_percent = 80;
   bit [39:0] map_base = 40'd0;
 
@@ -118,7 +121,9 @@ module dram_slave (
   longint write_bursts = 0;
   longint write_beats = 0;
   longint page_read_bursts = 0;
+  longint page_reads_after_reset = 0;
   longint miss_reads = 0;
+  longint slow_miss_reads = 0;
   longint error_responses = 0;
   longint last_miss_answer = 0;
   longint page_read_starts[bit [27:0]];
@@ -437,6 +442,13 @@ module dram_slave (
     if (fixed_read_latency >= 0) begin
       burst.due = now + fixed_read_latency;
     end
+    else if (!arid[4] && int'(arid[3:0]) == slow_miss_id) begin
+      burst.due = now + slow_miss_latency;
+      slow_miss_reads++;
+    end
+    else if (!arid[4] && page_miss_latency.exists(page)) begin
+      burst.due = now + page_miss_latency[page];
+    end
     else if (!arid[4] && miss_latency_min >= 0) begin
       burst.due = now + latency(miss_latency_min, miss_latency_max);
     end
@@ -588,6 +600,7 @@ module dram_slave (
 
     // Mark transfers open at the reset
     if (cut_edge) begin
+      page_reads_after_reset = 0;
       reset_cuts.push_back(now);
       note($sformatf("DRAM: merger enters reset, %0d write bursts without all data, %0d reads open, taken on this edge: write address %0d, read address %0d",
                      awaiting_data.size(), reads.size(), awvalid && awready, arvalid && arready));
@@ -617,6 +630,9 @@ module dram_slave (
     match_beats();
     if (arvalid && arready) begin
       take_read_address();
+      if (arid[4] && !held_read && !cut_edge) begin
+        page_reads_after_reset++;
+      end
     end
 
     // Retire a write response

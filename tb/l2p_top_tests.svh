@@ -148,8 +148,10 @@
     longint update_id;
     longint gap;
     bit [2:0] status;
+    bit [21:0] page;
     longint first_applied;
     longint last_killed;
+    longint slow_before;
     int kills;
     int applies;
     int pick;
@@ -225,7 +227,57 @@
       wait_status(STATUS_FLUSH_BUSY, 0, 40000, "flush under a miss read");
     end
     flush_all(1);
+
+    // Hold a page write behind each miss-table entry in turn. Sixteen
+    // lookups that miss on the page take every entry, and only the read with
+    // the entry's ID is slow, so that read alone must hold the write back.
+    dram.miss_latency_min = 60;
+    dram.miss_latency_max = 80;
+    dram.slow_miss_latency = 600;
+    for (int entry = 0; entry < 16; entry++) begin
+      page = base_page + 22'd48 + 22'(entry);
+      slow_before = dram.slow_miss_reads;
+      dram.slow_miss_id = entry;
+      void'(update(lba_at(entry % 4, 52, page, 0)));
+      for (int n = 0; n < 16; n++) begin
+        void'(lookup(lba_at(n % 4, 53 + n / 4, page, $urandom_range(3))));
+      end
+      while (!driver.idle()) begin
+        @(posedge clk);
+      end
+      model.flush_started();
+      reg_write(REG_CTRL, 32'h1);
+      wait_quiet();
+      wait_status(STATUS_FLUSH_BUSY, 0, 40000, "flush behind a slow miss read");
+      model.flush_done();
+      if (dram.slow_miss_reads != slow_before + 1) begin
+        fail($sformatf("bench: %0d miss reads with ID %02h while sixteen lookups missed", dram.slow_miss_reads - slow_before, entry));
+      end
+    end
+    dram.slow_miss_id = -1;
+    note("a page write held behind each miss-table entry");
+
+    // Hold both pages of one merge behind slow miss reads, the second page
+    // longer. The write of the second page must still wait for its read
+    // after the first page has been written.
+    page = base_page + 22'd64;
+    dram.page_miss_latency[dram.page_number(model.map_address(lba_at(0, 0, page, 0)))] = 700;
+    dram.page_miss_latency[dram.page_number(model.map_address(lba_at(0, 0, page + 22'd1, 0)))] = 1800;
+    void'(update(lba_at(1, 58, page, 0)));
+    void'(update(lba_at(1, 58, page + 22'd1, 0)));
+    void'(lookup(lba_at(2, 59, page, 1)));
+    void'(lookup(lba_at(2, 59, page + 22'd1, 1)));
+    while (!driver.idle()) begin
+      @(posedge clk);
+    end
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    wait_quiet();
+    wait_status(STATUS_FLUSH_BUSY, 0, 40000, "flush of two pages behind slow miss reads");
+    model.flush_done();
+    dram.page_miss_latency.delete();
     dram.miss_latency_min = -1;
+    note("two pages written after their slow miss reads");
 
     // Merge one page from two buckets
     dram.read_ahead = 1;
@@ -1101,6 +1153,8 @@
     longint first_id;
     longint withdrawn[$];
     longint reads_before;
+    longint page_reads;
+    int first_read;
 
     cycle_limit = 150000;
     set_map_base(random_base());
@@ -1191,6 +1245,50 @@
     resync_after_reset();
     check_counters(0, 0, 1, 0, 0);
 
+    // Time the first page read of a merge that starts when merges resume
+    set_threshold(1);
+    set_pause(1);
+    for (int n = 0; n < 5; n++) begin
+      void'(update(lba_at(3, 40, base_page + 22'd12 + 22'(n / 4), n % 4)));
+    end
+    wait_quiet();
+    page_reads = dram.page_read_bursts;
+    set_pause(0);
+    first_read = 0;
+    while (dram.page_read_bursts == page_reads && first_read < 2000) begin
+      @(posedge clk);
+      first_read++;
+    end
+    if (dram.page_read_bursts == page_reads) begin
+      fail("no page read within 2,000 cycles after merges resumed over a full bucket");
+    end
+    note($sformatf("first page read %0d cycles after merges resumed", first_read));
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "merge before the short resets");
+    core_reset(10);
+    wait_status(STATUS_INIT_BUSY, 0, 400, "init after core reset");
+    resync_after_reset();
+
+    // Pulse a one-cycle core reset at every cycle of a merge's start, up to
+    // its first page read. The reset empties the journal, so no page may be
+    // read after it.
+    for (int offset = 0; offset < first_read; offset++) begin
+      set_pause(1);
+      for (int n = 0; n < 5; n++) begin
+        void'(update(lba_at(3, 40, base_page + 22'd12 + 22'(n / 4), n % 4)));
+      end
+      wait_quiet();
+      set_pause(0);
+      cycles(offset);
+      core_reset(0);
+      cycles(100);
+      if (dram.page_reads_after_reset != 0) begin
+        fail($sformatf("%0d page reads after a one-cycle core reset %0d cycles into a merge", dram.page_reads_after_reset, offset));
+      end
+      resync_after_reset();
+    end
+    set_threshold(2);
+    note($sformatf("one-cycle core resets at %0d points of a merge's start", first_read));
+
     // Resume traffic
     random_traffic(400, pool, misses, 40, 30, 15, 12, 3);
     wait_quiet();
@@ -1278,6 +1376,9 @@
     bit [21:0] base_page;
     bit [31:0] value;
     int bank;
+    int index;
+    int bit0;
+    int bit1;
 
     cycle_limit = 150000;
     set_map_base(random_base());
@@ -1306,6 +1407,60 @@
     end
     flush_all(1);
     check_counters(1, 5, 1, 0);
+
+    // Merge buckets with every row but one in one bank, every entry on a
+    // page of its own and an uncorrectable entry in the middle row. A stream
+    // of updates to other buckets of that bank delays its rows behind the
+    // row of the next bank, and the pages of most entries are found only
+    // after earlier pages are written. The flush is started with merges
+    // paused, so that its fence seals every row before the merge reads them.
+    for (int bank2 = 0; bank2 < 4; bank2++) begin
+      set_pause(1);
+      clear_counters();
+      index = 48 + bank2;
+      for (int n = 0; n < 4; n++) begin
+        void'(update(lba_at((bank2 + 1) % 4, index, base_page + 22'd72 + 22'(4 * bank2 + n), n)));
+      end
+      for (int n = 0; n < 4 * model.runs; n++) begin
+        lba = lba_at(bank2, index, base_page + 22'd24 + 22'(4 * model.runs * bank2 + n), n % 4);
+        if (n == 7) begin
+          wait_quiet();
+          bit0 = $urandom_range(63);
+          bit1 = (bit0 + 1 + $urandom_range(62)) % 64;
+          inject(bank2, 2'b11, bit0, bit1);
+        end
+        void'(update(lba));
+        if (n == 7) begin
+          wait_quiet();
+          expect_disarmed();
+          shadow.delete(lba);
+        end
+      end
+      wait_quiet();
+      model.flush_started();
+      reg_write(REG_CTRL, 32'h5);
+      cycles(100);
+      for (int n = 0; n < 32; n++) begin
+        void'(update(lba_at(bank2, n % 4, base_page + 22'd96 + 22'(4 * bank2 + n % 4), (n / 4) % 4)));
+      end
+      cycles(16);
+      set_pause(0);
+      wait_quiet();
+      wait_status(STATUS_FLUSH_BUSY, 0, 40000, "flush of one bucket");
+      reg_read(REG_CNT_MERGED, value);
+      if (value != 1) begin
+        fail($sformatf("CNT_MERGED reads %0d after a flush of one bucket held mostly by bank %0d, expected 1", value, bank2));
+      end
+
+      // Merge the buckets of the stream, then compare the map and the counters
+      flush_all(1);
+      expect_drop(bank2, index);
+      if (dram.pages_written - pages_at_clear != 4 * model.runs + 7) begin
+        fail($sformatf("the merges of bank %0d wrote %0d pages, expected %0d", bank2, dram.pages_written - pages_at_clear, 4 * model.runs + 7));
+      end
+      check_counters(1, 5, 1, 0);
+    end
+    note("buckets merged from rows delayed by updates");
 
     // Count one park
     set_pause(1);

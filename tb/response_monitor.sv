@@ -31,6 +31,7 @@ module response_monitor (
   longint now = 0;
   bit started = 0;
   int reset_edges = 0;
+  bit [3:0] low_history = 4'b0000;
   longint first_ready = -1;
   bit ready_seen = 1;
   bit offered_before = 0;
@@ -65,16 +66,19 @@ module response_monitor (
       started = rst_n && reset_edges >= 3;
     end
 
-    // The block enters reset one edge after the pin, because the pin is registered.
+    // The block enters reset one edge after the pin, because the pin is
+    // registered, and leaves it one edge late. The last four samples also
+    // follow a reset pin that is low at a single edge.
     if (!rst_n) begin
       reset_edges++;
     end
     else begin
       reset_edges = 0;
     end
+    low_history = {low_history[2:0], !rst_n};
 
     // Check a held response
-    if (offered_before && reset_edges == 0) begin
+    if (offered_before && low_history == 4'b0000) begin
       if (!rsp_valid) begin
         fail("rsp_valid fell before the response was taken");
       end
@@ -105,11 +109,11 @@ module response_monitor (
         board.accept(now, req_data);
       end
     end
-    if (reset_edges == 2 && started) begin
+    if (low_history[2:1] == 2'b01 && started) begin
       board.core_reset();
       ready_seen = 0;
     end
-    if (reset_edges == 0 && !ready_seen && req_ready) begin
+    if (low_history[2:0] == 3'b000 && !ready_seen && req_ready) begin
       ready_seen = 1;
       first_ready = now;
     end
