@@ -15,7 +15,7 @@ TOP_PDN ?= flow/l2p_top/pdn.tcl
 # the library files that the top's stages source
 TOP_LIB := $(addprefix flow/lib/,platform.tcl libraries.tcl checks.tcl floorplan.tcl scan.tcl reports.tcl)
 TOP_SCRIPTS = flow/l2p_top/setup.tcl $(TOP_FLOORPLAN) $(TOP_PDN) flow/l2p_top/bumps.tcl \
-  flow/l2p_top/pass_stages.tcl $(TOP_LIB)
+  flow/l2p_top/pass_stages.tcl flow/l2p_top/relay_stages.tcl $(TOP_LIB)
 TOP_ROUTE_SCRIPTS = flow/l2p_top/setup.tcl flow/l2p_top/clock.tcl flow/l2p_top/route.tcl $(TOP_LIB) \
   flow/lib/cts.tcl flow/lib/route.tcl
 
@@ -103,7 +103,8 @@ $(OUT)/l2p_top/2_floorplan.odb: $(OUT)/l2p_top/floorplan.inputs
 
 # global placement, pass-through stages and scan stitching
 $(OUT)/l2p_top/gplace.inputs: $(OUT)/l2p_top/2_floorplan.odb FORCE
-	$(call flow_hash,$< $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SCRIPTS) flow/l2p_top/run_gplace.tcl)
+	$(call flow_hash,$< $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SCRIPTS) flow/l2p_top/route.tcl \
+	  flow/l2p_top/run_gplace.tcl)
 
 $(OUT)/l2p_top/3_gplace.odb: $(OUT)/l2p_top/gplace.inputs
 	$(call top_openroad,gplace)

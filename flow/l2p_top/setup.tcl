@@ -48,8 +48,12 @@ set feed_step 2.0
 # scan
 set scan_chains 12
 
-# placement
-set place_density 0.55
+# placement: the top's cells fill about a quarter of the channels. At a
+# density of 0.55 the timing-driven placer packed them into the crossing of
+# the arms, 60 to 71% full, and the detailed router left 51,280 markers
+# there after a first round of 99 minutes (run top-8). A lower density
+# spreads them along the centre column's empty ends.
+set place_density 0.40
 
 # Without a margin, repair_design passed over 51 drivers of the long nets
 # into the partitions, up to 35 ps over the 320 ps slew limit, and

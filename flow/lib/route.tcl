@@ -4,6 +4,9 @@
 # NAME_overflow.odb beside the stage's database, for a look at the
 # congestion markers.
 proc global_route_clean {out name} {
+  # drop an earlier run's report, which the router leaves alone when it
+  # finds no overflow
+  file delete -force $out/reports/${name}_congestion.rpt
   if {[catch {global_route -congestion_report_file $out/reports/${name}_congestion.rpt -verbose} message]} {
     write_db $out/${name}_overflow.odb
     error "global route of $name overflows, markers in $out/reports/${name}_congestion.rpt: $message"
