@@ -304,11 +304,61 @@ record of each run that decided something is named in the last column.
      - first_full_pass
    * - bank-13
      - ``l2p_bank``
-     - ECO, final and GDS, sign-off of layout and timing checks
+     - ECO, final and GDS, whole sign-off (open on its pending rows)
      - -8.0 (sign-off, 1 output port)
      - -8.0 (sign-off)
      - -2.6 (sign-off)
      - 0
      - 0
      - 4,223
-     - first_full_pass
+     - first_full_pass, routability
+   * - top-9
+     - ``l2p_top``
+     - global route stopped in its extra rounds (M6 over the east banks)
+     - -11.6 (tree)
+     - -11.6 (tree)
+     - +10.0 (tree, SS)
+     - 4,856 (probe), 2,336 (probe, old adjustments)
+     - not routed
+     - 5,896 (tree)
+     - routability
+   * - top-10
+     - ``l2p_top``
+     - global route, stopped by congestion in the incremental route after repair
+     - -29.4 (global route, after sizing)
+     - -30,775 (global route)
+     - -97.6 (global route, shift paths)
+     - 0, then congested after repair
+     - not routed
+     - 5,896 (tree)
+     - routability
+   * - top-11
+     - ``l2p_top``
+     - one round of detailed route on top-8's global route, final and GDS
+     - see routability
+     - see routability
+     - see routability
+     - 0
+     - 38,816 (router's file), 51,280 (router's count)
+     - 5,879 (global route)
+     - routability
+   * - merger-12 A
+     - ``l2p_merger``
+     - global route, core 14.6% wider
+     - -8.4
+     - -23.9
+     - -18.1
+     - 0
+     - not routed
+     - 4,658
+     - routability
+   * - merger-12 B
+     - ``l2p_merger``
+     - one round of detailed route, wider core and M3 reserve
+     - -0.8 (global route)
+     - -3.1 (global route)
+     - -16.5 (global route)
+     - 0
+     - 12,913 after one round
+     - 4,662
+     - routability

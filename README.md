@@ -9,15 +9,19 @@ with four bank partitions and a merger partition.
 
 ![Routed bank partition, run bank-10](runs/pictures/l2p_bank_final_small.png)
 
-The bank partition has been taken to GDS and through a whole sign-off run,
-in which every check passes but its listed setup, hold and slew misses and
-the record of its figures. The merger has reached GDS on a detailed route
-that was stopped with 18,827 markers, and has had a whole sign-off run
-with the failures that such a layout brings. The top has a global route
-without overflow but no detailed route: its router left 51,280 markers
-after a first round of 99 minutes and was stopped in its second. The
-design is not signed off. The RTL is frozen at commit 49f5571. The figures
-below are from the runs and commits named in the table.
+The bank partition has been taken to GDS and through a whole sign-off run
+on its ECO database, which ends SIGNOFF OPEN: every check passes but its
+listed setup, hold and slew misses. The merger has reached GDS on a
+detailed route that was stopped with 18,827 markers, and has had a whole
+sign-off run with the failures that such a layout brings. A wider merger
+core routes its first round with 12,913 markers against 31,024 (run
+merger-12), but is not adopted yet. The top, placed again with its merge
+relays in the centre column (run top-10), still ends its global route
+congested after timing repair. Its older global route was taken through
+one round of detailed routing to a final database and GDS (run top-11,
+38,816 markers) for the checks that need a routed top. The design is not
+signed off. The RTL is frozen at commit 49f5571. The figures below are
+from the runs and commits named in the table.
 
 ## Targets and results
 
@@ -28,19 +32,19 @@ only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -14.4 ps (sign-off, 30 output ports); merger -68.6 ps (sign-off, dirty route); top 0.0 ps (global route) | bank-10, merger-11, top-8 | 91e2b7d |
-| Hold at FF | slack >= 0 | bank -3.6 ps (sign-off, 14 endpoints); merger -12.6 ps (sign-off, 180 endpoints); top +14.0 ps at SS (global route) | bank-10, merger-11, top-8 | 91e2b7d |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -8.0 ps (sign-off, 1 output port); merger -68.6 ps (sign-off, dirty route); top -128.3 ps (sign-off of layout and timing checks, one-round route) | bank-13, merger-11, top-11 | 03c7465, 91e2b7d, 5937565 |
+| Hold at FF | slack >= 0 | bank -2.6 ps (sign-off, 14 endpoints); merger -12.6 ps (sign-off, 180 endpoints); top -42.9 ps (sign-off, 265 endpoints) | bank-13, merger-11, top-11 | 03c7465, 91e2b7d, 5937565 |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | sign-off goals, bench `+test=workload` | 33f4208 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000 | sign-off goals, bench `+test=workload` | 33f4208 |
 | Line and branch coverage | 90% | 100% and 100% at every level (top in CI; bank and merger in their sign-off runs) | coverage, bank-10 and merger-11 sign-off | 8fd5cd9, 91e2b7d |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; bank 26 of 30 and 17 of 20; merger 24 of 30 (misses) | top mutants, bank-10 and merger-11 sign-off | 8fd5cd9, 91e2b7d |
-| SLVT share per level | at most 28% | bank 20.6%, merger 5.0% (final databases, `make targets`); top 11.7% (global route) | bank-10, merger-11, top-8 | 8e0bff6, 91e2b7d |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; bank 26 of 30 and 17 of 20; merger 29 of 30 and 17 of 20 | top mutants, bank-13 sign-off, merger mutants check | 8fd5cd9, 03c7465 |
+| SLVT share per level | at most 28% | bank 20.6%, merger 5.0%, top 11.7% (final databases, `make targets`) | bank-10, merger-11, top-11 | 8e0bff6, 91e2b7d, 5937565 |
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger), east arm 9.72 um | top-6 | 1670dec |
 | Outline | about 1.2:1 | 348.6 x 302.4 um, 1.15:1 | top-6 | 1670dec |
-| Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.24% (sign-off, estimates on the SRAM abstracts); top not run | bank-10, merger-11 | 91e2b7d |
-| Detailed route | 0 markers | bank 0; merger 18,827 after three rounds (stopped); top 51,280 after one round (stopped in the second) | bank-10, merger-11, top-8 | 8e0bff6, 91e2b7d |
-| Power in the workload | no limit set | bank 23.9 mW, merger 18.8 mW (sign-off, estimates on the SRAMs' typical views) | bank-10, merger-11 | 91e2b7d |
+| Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.24%, top 6.08% VDD and 7.26% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-11, top-11 | 91e2b7d, 5937565 |
+| Detailed route | 0 markers | bank 0; merger 18,827 after three rounds (stopped), 12,913 after one round with a wider core (trial); top 51,280 after one round (bounded) | bank-13, merger-11, merger-12 B, top-11 | 03c7465, 91e2b7d, 5937565 |
+| Power in the workload | no limit set | bank 23.9 mW, merger 18.8 mW, top 131.9 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-11, top-11 | 03c7465, 91e2b7d, 5937565 |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 25,166, merger 18,972, top 25,529 | bank-9, merger-7, top-5 | 2c6154e, 83fdf30 |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
 
@@ -62,57 +66,68 @@ Closed:
   floorplan check run in CI, and so does the early constraint check of
   every level.
 - The bank partition through clock tree, routing (0 DRC markers, 0
-  antenna violations), GDS and a whole sign-off run in both modes, repeated
-  on commit 91e2b7d: 25 checks pass, among them equivalence, LVS, DRC, IR
-  drop, clocks, crossings, gate-level simulation, coverage, mutants and
-  power (23.9 mW in the workload, an estimate on the SRAMs' typical
-  views). The summary and the worst paths are in `runs/excerpts/`.
+  antenna violations), an ECO stage that reroutes every net along its
+  guides, GDS and a whole sign-off run in both modes on the ECO database
+  (run bank-13, commit 03c7465), which ends SIGNOFF OPEN: 26 checks pass,
+  among them equivalence, LVS, DRC, IR drop, clocks, crossings,
+  gate-level simulation, coverage, mutants, power (23.9 mW in the
+  workload, an estimate on the SRAMs' typical views) and the record of its
+  figures. The summary and the worst paths are in `runs/excerpts/`.
 - The merger partition through clock tree, a bounded detailed route, GDS
   and a whole sign-off run in both modes (run merger-11): 19 checks pass,
   among them equivalence, crossings, clocks, gate-level simulation, the
-  bench, coverage, IR drop (0.24%) and power (18.8 mW).
-- The scan shift simulation (`make scan-shift-sim`) passes on the routed
-  bank and merger in Verilator and Icarus, and on the placed databases of
-  every level (56 chains). The four-state reset simulation
-  (`make four-state-reset`) passes. Flat timing (`make flat-timing`) ran
-  across the levels on the partitions' sign-off views. Each of the
-  project's checks fails on its bad inputs.
+  bench, coverage, IR drop (0.24%) and power (18.8 mW). Its mutants are
+  answered by sharper bench runs: 29 of 30 and 17 of 20 in control
+  (`runs/mutants.rst`).
+- The top through a final database and GDS (run top-11, one bounded
+  round of detailed routing on an older global route) and a sign-off run
+  of its layout, timing, power and bench checks: 13 pass, among them the
+  bench, parasitics, corners, power, grid, placement and design. The scan
+  shift simulation passes on it in Verilator and Icarus through all 56
+  chains, and its SLVT share and channels pass `make targets`.
+- The scan shift simulation (`make scan-shift-sim`) passes on the final
+  databases of every level. The four-state reset simulation
+  (`make four-state-reset`) passes. Flat timing (`make flat-timing`) runs
+  across the routed levels. Each of the project's checks fails on its bad
+  inputs.
 - `make handoff` collects every level's GDS, LEF, Liberty, netlist, SPEF
   and SDC and the partitions' budgets and pin orders, and fails on any
-  missing view. The top's own abstract and timing models come from
-  `make top-views-l2p_top`, whose abstract was written from the top's
-  global-route database as a trial. Hand-off has not yet run to the end,
-  since the top has no final database.
+  missing view. It ran to the end on top-11's final database (31 files).
+  The top's own abstract and timing models come from
+  `make top-views-l2p_top`.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The merger's detailed route does not converge: 18,827 markers after
-  three rounds, most on M3, which the global route fills to its last track
-  in the middle of a 46 um wide block packed at 76 to 100%. Its sign-off
-  run fails routing, DRC, LVS and parasitics for that reason, and slack
-  (setup -68.6 ps, hold -12.6 ps), slew (3 pins) and mutants (24 of 30).
-  `runs/first_full_pass.rst` gives the diagnosis and the changes for the
-  next run: a lower placement density, an M3 reserve or a shorter and
-  wider core, the mirrored SRAM moved onto the M4 tracks, and fewer hold
-  cells in the pin strip.
-- The top has no detailed route, GDS or sign-off run. Its first round left
-  51,280 markers after 99 minutes at 8 threads, in the cross-shaped channel
-  that holds all its cells, and the second was stopped. The next run should
-  keep part of M2 and M4 free over the east arm and spread the crossbar.
-  The top's IR analysis, its scan shift simulation on a routed database and
-  its hand-off views wait for that.
-- The bank's whole run misses setup on 30 output ports by up to 14.4 ps,
-  hold on 14 endpoints by up to 3.6 ps, and slew on 4 pins by up to 21 ps,
-  and its `record` check lacks the bench and power figures. The ECO stage
-  (`make eco-l2p_bank`) now routes every net again along its guides, since
-  routing only the changed nets broke. Its run (bank-13) routed clean and
-  brought output setup to -8.0 ps on one port and hold to -2.6 ps, with
-  slew still over on 4 pins (353 ps), in a run of the layout and timing
-  checks, in which routing and LVS pass; the whole sign-off run is still
-  to be repeated on it.
-- Flat timing across the levels misses setup by 169.4 ps (func SS, a top
-  scan input into the merger) and hold by 76.7 ps (func FF) and 322.1 ps
-  (shift mode, SS), with the top on its global route and its tree balanced
-  to the partitions' older views.
+- The top does not route. Run top-10 spread its cells (density 0.40) and
+  put the west banks' relay registers level with the merger's pins, as the
+  floorplan intends, which removed most of the M6 overflow over the east
+  banks that top-9 showed. Its global route ends without overflow, but it
+  reads setup -916.6 ps on the routed wires before repair and ends
+  congested in the incremental route after repair, so the stage stops.
+  Run top-11 therefore took top-8's global route through one bounded round
+  (51,280 markers) to a final database and GDS. Its sign-off run fails
+  routing, slack (setup -128.3 ps, hold -42.9 ps), clocks, electrical,
+  IR drop (6.08% and 7.26% at the single point where the analysis puts the
+  merger's whole current), structure (25 constant outputs and 25 unread
+  inputs not yet listed), crossings (40), macros (the merger's abstract
+  changed after top-8 was routed) and levels. `runs/routability.rst` has the figures.
+- The merger's detailed route does not converge on its present core:
+  18,827 markers after three rounds, most on M3. Its sign-off run fails
+  routing, DRC, LVS and parasitics for that reason, and slack (setup
+  -68.6 ps, hold -12.6 ps) and slew (3 pins). A core 14.6% wider with an
+  M3 reserve and the mirrored SRAM on the M4 tracks (run merger-12 B)
+  keeps M3 under 73% at every cut and leaves 12,913 markers after one
+  round against 31,024, but its hold is worse (-16.5 ps) and it lowers
+  the merger's utilization to 47% and widens the top by 6 um, so it is
+  not adopted yet.
+- The bank's whole run misses output setup on one port by 8.0 ps, hold on
+  14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
+- Flat timing across the routed levels misses setup by 229.7 ps (func SS,
+  into the merger), hold by 42.9 ps (func FF) and, in the shift mode, hold
+  by 284.7 ps (SS) on the chains between the top and the partitions; one
+  merger net is open.
+- The top's DRC needs about six hours in the sign-off command's windows,
+  and its LVS had not finished in 40 minutes (37 GB); neither has a
+  result yet.
 - The bank's and the merger's stage scripts repeat each other and should
   become one script with the level as a parameter.
 
@@ -126,7 +141,7 @@ and the top, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 20 to 25 minutes on 15 cores (1,472 s from a clean clone with an empty HOME on a busy machine, commit 91e2b7d) |
+| `make ci` | everything CI runs, in about 20 to 25 minutes on 15 cores (1,499 s from a clean clone with an empty HOME on a busy machine, commit 5937565) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
