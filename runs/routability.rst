@@ -137,11 +137,16 @@ in CI) passed 13 checks and failed 9:
   bank instances follow at 3.9%, and the top's own cells beside the merger
   read 3.6%. How far that single point overstates the drop of a block fed
   over its 23 M5 straps was not worked out.
-- structure: 25 constant outputs (``csr_bresp``, ``csr_rresp``,
-  ``rsp_data[16]`` and more) and 25 unread inputs (the low bits of
-  ``csr_araddr`` and ``csr_awaddr``, ``req_data[16]`` and more), not yet
-  listed or mended. crossings: 40 unlisted paths, among them the merger's
-  constant AXI fields to the top's DRAM ports.
+- structure: 25 constant outputs (``csr_bresp``, ``csr_rresp`` and bits
+  7:3 and 31:16 of ``rsp_data``) and 25 unread inputs (the two low bits of
+  ``csr_araddr`` and ``csr_awaddr``, bits 7:3 and 31:16 of ``req_data``).
+  The interface fixes all of them: every register access is answered
+  OKAY, those response bits are zero and those request bits reserved, and
+  the registers are 32 bits wide with byte strobes. crossings: 40 paths
+  from the merger's tied AXI fields to the top's DRAM ports, which the
+  merger's timing model leaves without an arc. Both are now listed in
+  ``signoff/l2p_top.toml`` with these reasons, and a run of the structure
+  and crossings checks on the same database passes both.
 - macros: the merger's abstract differs from the one top-8 was placed and
   routed with. levels: the bank's run is OPEN and the merger's FAIL.
 

@@ -107,9 +107,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   (51,280 markers) to a final database and GDS. Its sign-off run fails
   routing, slack (setup -128.3 ps, hold -42.9 ps), clocks, electrical,
   IR drop (6.08% and 7.26% at the single point where the analysis puts the
-  merger's whole current), structure (25 constant outputs and 25 unread
-  inputs not yet listed), crossings (40), macros (the merger's abstract
-  changed after top-8 was routed) and levels. `runs/routability.rst` has the figures.
+  merger's whole current), macros (the merger's abstract changed after
+  top-8 was routed) and levels. Its structure and crossings checks failed
+  on 25 constant outputs, 25 unread inputs and 40 paths from the merger's
+  tied AXI fields, all fixed by the interface; listed with their reasons,
+  both pass in a run of those checks. `runs/routability.rst` has the figures.
 - The merger's detailed route does not converge on its present core:
   18,827 markers after three rounds, most on M3. Its sign-off run fails
   routing, DRC, LVS and parasitics for that reason, and slack (setup
