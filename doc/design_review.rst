@@ -11,8 +11,8 @@ Each row names the run that covers it. Bench runs are selected with
 ``+test=NAME`` on the top-level testbench. The Murphi models run with
 ``make model``. A row is closed when its run passes, and the result is
 recorded with the runs. Every bench run named below passes on commit
-d5eb5ac, and both Murphi models pass. R9 waits for the IR analysis of the
-top, which has not been run. R11 is covered by the first-synthesis record.
+d5eb5ac, and both Murphi models pass. R9 stays open: the top's IR analysis
+(run top-11) reads over the top's share. R11 is covered by the first-synthesis record.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,10 @@ top, which has not been run. R11 is covered by the first-synthesis record.
        the top's share of 2%.
      - serious
      - Each bump feeds the grid over the 16 um of M9 strap under its pad.
-     - signoff ``ir`` at the top with the project's feed points (not run
-       yet)
+     - signoff ``ir`` at the top with the project's feed points: open.
+       Run top-11 reads 6.08% on VDD and 7.26% on VSS, worst at the one
+       point near the merger's centre where the analysis puts the
+       merger's whole current
    * - R10
      - Event counters clocked by ``csr_clk`` missed every core event between
        its edges, so the hit counter read half the hits.
