@@ -150,6 +150,10 @@ in CI) passed 13 checks and failed 9:
 - macros: the merger's abstract differs from the one top-8 was placed and
   routed with. levels: the bank's run is OPEN and the merger's FAIL.
 
+A second run of the equivalence and gate-level simulation checks on the
+same database passed both (equivalence in 72 s, gate-level simulation
+24 of 24 items in 1,002 s, 4 jobs).
+
 Power in the workload is 131.9 mW with every partition counted at its own
 run's power (an estimate on the SRAMs' typical views). The scan shift
 simulation passed on top-11's final database through all 56 chains in

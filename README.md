@@ -82,7 +82,9 @@ Closed:
 - The top through a final database and GDS (run top-11, one bounded
   round of detailed routing on an older global route) and a sign-off run
   of its layout, timing, power and bench checks: 13 pass, among them the
-  bench, parasitics, corners, power, grid, placement and design. The scan
+  bench, parasitics, corners, power, grid, placement and design.
+  Equivalence and gate-level simulation pass at the top in a run of their
+  own (commit a7014bc). The scan
   shift simulation passes on it in Verilator and Icarus through all 56
   chains, and its SLVT share and channels pass `make targets`.
 - The scan shift simulation (`make scan-shift-sim`) passes on the final
