@@ -265,3 +265,59 @@ Sharper bench runs catch 29 of 30 of the merger's mutants over all modules
 and 17 of 20 in control logic (``signoff run signoff/l2p_merger.toml
 --only mutants``, 674 s at ``-j 3``). ``runs/mutants.rst`` gives each
 survivor's answer.
+
+Bank rebuilt from a clean build folder, run bank-14
+---------------------------------------------------
+
+On a new machine with an empty build folder, ``make gds-l2p_bank`` with
+the ECO database as the routed input (7 threads) rebuilt the bank from
+synthesis to GDS in 63 minutes (detailed route 27 minutes, ECO stage 28).
+The final stage read setup +3.1 ps and hold +3.7 ps, as bank-13's did,
+and the GDS passed its via check. A whole sign-off run in both modes
+(``signoff run signoff/l2p_bank.toml -j 6``) ended as bank-13's did:
+``SIGNOFF OPEN``, 26 checks pass, slack (setup -8.0 ps, hold -2.6 ps) and
+electrical open on their pending rows, record 19 of 19. The flow repeats
+its results from the committed files.
+
+Merger at its specified utilization, run merger-13
+--------------------------------------------------
+
+Run merger-13 kept the merger at 54% (core 41.47 x 278.64 um), moved the
+mirrored south SRAM up by four rows (1.08 um) onto the M4 tracks, lowered
+global placement density from 0.62 to 0.55, and kept 10% of M3 and 5% of
+M5 back at global route (M2 and M4 15% as before). Variant A also placed
+in the routability mode with the same adjustments; variant B placed for
+timing alone. A ran at 4 threads and B at 3. Neither change is in the
+committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - merger-13 A
+     - merger-13 B
+   * - placement setup WNS (ps)
+     - -1.3
+     - -49.5
+   * - placement route estimate, M3 / M5 use
+     - 67.5% / 48.7%
+     - 49.1% / 39.8%
+   * - placement route wirelength (um)
+     - 369,186
+     - 299,969
+   * - global route
+     - overflow after 50 extra rounds (GRT-0116), stage stopped
+     - 0 overflow, M3 58.8%, M5 42.8%
+   * - setup / hold WNS after global route (ps)
+     - none
+     - -19.2 / -31.3 (hold TNS -7,859)
+   * - cells, utilization after global route
+     - none
+     - 28,372, 64.5%
+
+The routability mode inflated cells by 35% and still reported a weighted
+congestion of 1.93 against its target, and its wires grew by 23%; it is
+the worse choice here. Variant B routes globally without overflow at the
+specified utilization, but its hold at FF (from the input ports into the
+``load_data`` row registers) is worse than merger-11's -12.8 ps, so it
+was not taken to detailed routing in this session.
