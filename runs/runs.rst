@@ -362,3 +362,33 @@ record of each run that decided something is named in the last column.
      - 12,913 after one round
      - 4,662
      - routability
+   * - bank-14
+     - ``l2p_bank``
+     - rebuilt from an empty folder to GDS, whole sign-off (open on its pending rows)
+     - -8.0 (sign-off, 1 output port)
+     - -8.0 (sign-off)
+     - -2.6 (sign-off)
+     - 0
+     - 0
+     - 4,223
+     - routability
+   * - merger-13 A
+     - ``l2p_merger``
+     - global route stopped by overflow (routability-driven placement)
+     - -1.3 (placement)
+     - -1.3 (placement)
+     - -8.9 (placement)
+     - overflow after 50 extra rounds
+     - not routed
+     - 3,792 (placement)
+     - routability
+   * - merger-13 B
+     - ``l2p_merger``
+     - global route at 54% with M3 reserve
+     - -19.2
+     - -35.7
+     - -31.3
+     - 0
+     - not routed
+     - 4,649
+     - routability

@@ -123,6 +123,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   round against 31,024, but its hold is worse (-16.5 ps) and it lowers
   the merger's utilization to 47% and widens the top by 6 um, so it is
   not adopted yet.
+  At the specified 54%, the same reserve with timing-driven placement at
+  density 0.55 (run merger-13 B, not in the committed flow) routes
+  globally without overflow, but hold reads -31.3 ps; it has no detailed
+  route yet.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
 - Flat timing across the routed levels misses setup by 229.7 ps (func SS,
