@@ -32,10 +32,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 # their pins (the LEF's west edge) toward the logic. The pins lie in the
 # lower part of the LEF, so the south SRAM is mirrored about x to bring
 # them toward the middle too. The east edge between the SRAMs takes the
-# DRAM port. Each origin lies on the 2.16 um grid, so the pins sit on M4
-# tracks.
+# DRAM port. The north origin lies on the 2.16 um grid, so its pins sit on
+# M4 tracks. Mirroring moves the pins by the SRAM's height, which is not a
+# multiple of 2.16 um, so the south SRAM stands four rows (1.08 um) above
+# the core's edge to bring its pins back onto the tracks; on the grid
+# itself the router met 267 pins off its track pattern (DRT-0418).
 set ram_x [expr {$core_left + [snap_down [expr {$core_width - $ram_width}] 0.054]}]
-set ram_y [list [expr {$core_margin + [snap_down [expr {$core_height - $ram_height}] 2.16]}] $core_bottom]
+set ram_y [list [expr {$core_margin + [snap_down [expr {$core_height - $ram_height}] 2.16]}] [expr {$core_bottom + 1.08}]]
 foreach ram $rams y $ram_y orientation {R0 MX} {
   place_macro -macro_name [$ram getName] -location [list $ram_x $y] -orientation $orientation -exact
 }
@@ -81,10 +84,41 @@ proc bank_ports {bank} {
   return [ports_in_order $patterns]
 }
 set centre_ports [ports_in_order {miss_req_* miss_rsp_* cfg_* evt_* rst_n tracker_rst_n clk scan_en test_mode scan_in* scan_out*}]
-set west_ports [concat [lreverse [bank_ports 2]] [lreverse [bank_ports 3]] $centre_ports [bank_ports 1] [bank_ports 0]]
+#
+# The east banks' rows cross a channel of at most 10 um from their own
+# merge pins, at the banks' two-track pitch, so their groups keep that
+# pitch. The west banks' rows cross an east bank on M6, the only
+# horizontal layer over it. The global router counts about 4.5 M6 tracks
+# in each 0.57 um of height there. At the banks' two-track M4 pitch
+# (0.096 um) a group puts about six of its 286 wires into that height, and
+# the top's global route overflowed on M6 over the east banks (runs top-9
+# and top-10); at a four-track pitch three wires still overflowed where a
+# strap took a track (run top-12 placement estimate). Their groups
+# therefore take a six-track pitch (0.288 um), two wires in that height.
 set pitch [expr {2 * 0.048}]
-set start [expr {($core_bottom + $core_top) / 2 - ([llength [bank_ports 3]] * 2 + [llength $centre_ports] / 2.0) * $pitch}]
-place_port_row $west_ports west M4 $start
+set wide_pitch [expr {6 * 0.048}]
+set south_wide [lreverse [bank_ports 2]]
+set middle [concat [lreverse [bank_ports 3]] $centre_ports [bank_ports 1]]
+set north_wide [bank_ports 0]
+set west_ports [concat $south_wide $middle $north_wide]
+set middle_start [expr {($core_bottom + $core_top) / 2 - ([llength [bank_ports 3]] + [llength $centre_ports] / 2.0) * $pitch}]
+# one port at a time from start, at the given pitch; returns the next
+# free position
+proc place_wide_row {ports start pitch} {
+  set position $start
+  foreach port $ports {
+    set next [place_port_row [list $port] west M4 $position]
+    set position [expr {$next - 2 * 0.048 + $pitch - 0.001}]
+  }
+  return $position
+}
+set south_start [expr {$middle_start - [llength $south_wide] * $wide_pitch - $pitch}]
+set end [place_wide_row $south_wide $south_start $wide_pitch]
+if {$end > $middle_start} {
+  error "the south wide group runs into the middle group at $middle_start"
+}
+set next [place_port_row $middle west M4 $middle_start]
+place_wide_row $north_wide [expr {$next + $pitch}] $wide_pitch
 
 # DRAM port on the east edge between the SRAMs, read channels south of
 # the write channels

@@ -4,10 +4,13 @@
 # west edge and their buffers in a column beside them, so most of its
 # wiring runs north and south. With a quarter of every layer's tracks
 # kept back, as the platform does, and then a tenth of the vertical
-# ones, the global route still overflowed after a dozen rounds. Placement's
-# route without any reserve had no overflow, so the vertical layers keep
-# nothing back and the horizontal ones less than the platform's share.
-set route_adjustment {M2 0.15 M3 0 M4 0.15 M5 0}
+# ones, the global route still overflowed after a dozen rounds. Without
+# any reserve on M3 and M5 the global route moved wiring down to M3,
+# whose full-width cuts then reached 86% and left the detailed router
+# with tens of thousands of markers. A tenth of M3 and a twentieth of M5
+# kept back hold every full-width M3 cut below 75% (runs merger-12 B and
+# merger-13 B) and still route without overflow.
+set route_adjustment {M2 0.15 M3 0.1 M4 0.15 M5 0.05}
 
 # Detailed routing starts only from a global route that meets setup at
 # the slow corner within this many ps.

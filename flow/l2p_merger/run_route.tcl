@@ -11,14 +11,13 @@ source flow/l2p_merger/route.tcl
 read_constraints $func_sdc
 
 # Route along the global route, on the layers that load_parasitics_model
-# set, for three rounds (the router counts its rounds from 0), and count
-# what is left as markers. The markers fell from 31,024 to 19,134 and then
-# only to 18,827, most of them shorts and spacing on M3, the vertical
-# layer that the global route fills to its last track (runs merger-10 and
-# merger-11, 40 minutes a round at 7 or 8 threads). The layout is then
-# dirty, and its sign-off run shows what that costs.
-detailed_route -output_drc $out/reports/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  -droute_end_iter 2
+# set, until the router finds nothing left. On the older floorplan, with
+# no M3 reserve and the row pins at the banks' pitch, the markers fell
+# only from 31,024 to 18,827 in three rounds, most of them on M3, and the
+# stage was bounded to those rounds (runs merger-10 and merger-11). The
+# floorplan, density and reserve of run merger-14 route globally without
+# overflow with M3 at 59% of its tracks, so the route now runs to its end.
+detailed_route -output_drc $out/reports/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $out/reports/5_3_route_antennas.txt
 
 # count what the router left

@@ -43,7 +43,10 @@ set scan_edge west
 set scan_chains 12
 
 # placement
-set place_density 0.62
+# Below 0.62 the placer spreads the logic beside the pin column more
+# evenly; at 0.55 the placement's route estimate has M3 at 49% (run
+# merger-13 B), where 0.62 left full-width cuts at 86%.
+set place_density 0.55
 set tree_threshold 200
 set tree_fanout 24
 set tree_branches 8
