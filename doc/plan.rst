@@ -418,7 +418,8 @@ routes over the partitions on M6 and M7.
        clock and resets
      - 1,323
      - M4
-     - 127 um, with the front end's ports at the middle
+     - 236.7 um (y 23.0 to 259.7 um), with the front end's ports at the
+       middle
    * - merger, east edge
      - ``dram_*``
      - 686
@@ -429,7 +430,13 @@ On the merger's west edge the rows of banks 2 and 3 come first from the
 south, then the front end's ports, settings, events, scan and clock, then
 the rows of banks 1 and 0. The south banks are mirrored at the top, so
 their groups run in reverse, and each east bank's group lines up with its
-own merge pins.
+own merge pins. The east banks' groups and the ports between them keep the
+banks' two-track pitch (0.096 um), since their rows cross a channel of at
+most 10 um. The west banks' groups take a six-track pitch (0.288 um, 82 um
+each), because their rows cross an east bank on M6, where the global
+router counts about 4.5 tracks in 0.57 um of height: at the banks' pitch
+six wires would share that height, at this pitch two. The merger places
+those groups' port registers level with their pins.
 
 Layers
 ~~~~~~
