@@ -23,3 +23,6 @@ set hold_margin 10
 # top's mean register arrival, counting the partition's own insertion
 # delay, which is the port registers' skew allowed at sign-off.
 set partition_skew_limit 30
+
+# the clock gate whose output the SDC defines as csr_clk
+set csr_gate u_clock_unit.u_csr_gate.u_icg

@@ -52,6 +52,35 @@ puts "Buffer chains removed: [llength $chains] cells"
 delete_generated_clock [get_clocks csr_clk]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder may clone a clock gate whose sinks lie far apart. A
+# clone of the CSR gate drives registers that csr_clk, defined on the
+# gate's own output, no longer reaches: they were timed as clk registers
+# against a csr_clk launch and missed setup by 278 ps (run top-12, 99 of
+# the 153 CSR registers). The clone's tree is hung back on the gate's
+# output and the clone removed, so that every csr_clk register stays
+# behind the one pin that the SDC names. Repair below takes up the longer
+# wire to the clone's old tree.
+set block [ord::get_db_block]
+set gate [$block findInst $csr_gate]
+set gate_net [[$gate findITerm GCLK] getNet]
+set merged 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original] || $original ne $csr_gate} {
+    continue
+  }
+  set clone_net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+  incr merged
+}
+puts "Clones of the CSR gate hung back on its output: $merged"
 detailed_placement
 
 # propagate the clocks and count the port budgets from the tree, on the
