@@ -59,8 +59,11 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # against a csr_clk launch and missed setup by 278 ps (run top-12, 99 of
 # the 153 CSR registers). The clone's tree is hung back on the gate's
 # output and the clone removed, so that every csr_clk register stays
-# behind the one pin that the SDC names. Repair below takes up the longer
-# wire to the clone's old tree.
+# behind the one pin that the SDC names. The root buffer of the clone's
+# tree moves beside the gate, so that the gate (an ICGx1) drives two
+# buffers close by and the strong root buffer drives the long wire; left
+# where it was, the gate's output reached it through 100 um of wire with a
+# slew of 732 ps on the global route (run top-12, second trial).
 set block [ord::get_db_block]
 set gate [$block findInst $csr_gate]
 set gate_net [[$gate findITerm GCLK] getNet]
@@ -71,9 +74,11 @@ foreach inst [$block getInsts] {
   }
   set clone_net [[$inst findITerm GCLK] getNet]
   foreach iterm [$clone_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
       $iterm disconnect
       $iterm connect $gate_net
+      $load setLocation {*}[$gate getLocation]
     }
   }
   odb::dbInst_destroy $inst
