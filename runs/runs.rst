@@ -392,3 +392,33 @@ record of each run that decided something is named in the last column.
      - not routed
      - 4,649
      - routability
+   * - bank-15
+     - ``l2p_bank``
+     - rebuilt from an empty folder to GDS (final stage figures)
+     - +3.1 (final stage)
+     - 0
+     - +3.7 (final stage)
+     - 0
+     - 0
+     - 4,270 (ECO stage)
+     - row_pins
+   * - merger-14
+     - ``l2p_merger``
+     - detailed route, still running at the record (round 15)
+     - -11.4 (global route)
+     - -162.7 (global route)
+     - -25.4 (global route)
+     - 0
+     - 308 after round 15 (router)
+     - 4,657 (global route)
+     - row_pins
+   * - top-12
+     - ``l2p_top``
+     - detailed route, two rounds (bounded)
+     - 0.0 (global route)
+     - 0 (global route)
+     - +11.6 (global route, SS)
+     - 0
+     - 22,301 after round 1 (router)
+     - 6,163 (global route)
+     - row_pins

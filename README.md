@@ -11,17 +11,17 @@ with four bank partitions and a merger partition.
 
 The bank partition has been taken to GDS and through a whole sign-off run
 on its ECO database, which ends SIGNOFF OPEN: every check passes but its
-listed setup, hold and slew misses. The merger has reached GDS on a
-detailed route that was stopped with 18,827 markers, and has had a whole
-sign-off run with the failures that such a layout brings. A wider merger
-core routes its first round with 12,913 markers against 31,024 (run
-merger-12), but is not adopted yet. The top, placed again with its merge
-relays in the centre column (run top-10), still ends its global route
-congested after timing repair. Its older global route was taken through
-one round of detailed routing to a final database and GDS (run top-11,
-38,816 markers) for the checks that need a routed top. The design is not
-signed off. The RTL is frozen at commit 49f5571. The figures below are
-from the runs and commits named in the table.
+listed setup, hold and slew misses; a rebuild from an empty folder
+repeats its figures (run bank-15). The merger, with the west banks' row
+pins spread to a six-track pitch and their port registers at the pins,
+routes globally without overflow at its specified 54% and its detailed
+route converges (308 markers after round 15, run merger-14, still
+running at the last record); its earlier dirty layout (run merger-11) is
+the one that has been through sign-off. On those pins the top routes
+globally without overflow and with setup met (run top-12), and two
+bounded rounds of detailed routing leave 22,301 markers. The design is
+not signed off. The RTL is frozen at commit 49f5571. The figures below
+are from the runs and commits named in the table.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ only.
 | Channels between partitions | at most 10 um | 8.21 um (merger), east arm 9.72 um | top-6 | 1670dec |
 | Outline | about 1.2:1 | 348.6 x 302.4 um, 1.15:1 | top-6 | 1670dec |
 | Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.24%, top 6.08% VDD and 7.26% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-11, top-11 | 91e2b7d, 5937565 |
-| Detailed route | 0 markers | bank 0; merger 18,827 after three rounds (stopped), 12,913 after one round with a wider core (trial); top 51,280 after one round (bounded) | bank-13, merger-11, merger-12 B, top-11 | 03c7465, 91e2b7d, 5937565 |
+| Detailed route | 0 markers | bank 0; merger 308 after round 15 (unbounded route still running); top 22,301 after two rounds (bounded) | bank-13, merger-14, top-12 | 03c7465, c0e93bc, feff349 |
 | Power in the workload | no limit set | bank 23.9 mW, merger 18.8 mW, top 131.9 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-11, top-11 | 03c7465, 91e2b7d, 5937565 |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 25,166, merger 18,972, top 25,529 | bank-9, merger-7, top-5 | 2c6154e, 83fdf30 |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
@@ -99,34 +99,30 @@ Closed:
   `make top-views-l2p_top`.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The top does not route. Run top-10 spread its cells (density 0.40) and
-  put the west banks' relay registers level with the merger's pins, as the
-  floorplan intends, which removed most of the M6 overflow over the east
-  banks that top-9 showed. Its global route ends without overflow, but it
-  reads setup -916.6 ps on the routed wires before repair and ends
-  congested in the incremental route after repair, so the stage stops.
-  Run top-11 therefore took top-8's global route through one bounded round
-  (51,280 markers) to a final database and GDS. Its sign-off run fails
-  routing, slack (setup -128.3 ps, hold -42.9 ps), clocks, electrical,
-  IR drop (6.08% and 7.26% at the single point where the analysis puts the
-  merger's whole current), macros (the merger's abstract changed after
-  top-8 was routed) and levels. Its structure and crossings checks failed
-  on 25 constant outputs, 25 unread inputs and 40 paths from the merger's
-  tied AXI fields, all fixed by the interface; listed with their reasons,
-  both pass in a run of those checks. `runs/routability.rst` has the figures.
-- The merger's detailed route does not converge on its present core:
-  18,827 markers after three rounds, most on M3. Its sign-off run fails
-  routing, DRC, LVS and parasitics for that reason, and slack (setup
-  -68.6 ps, hold -12.6 ps) and slew (3 pins). A core 14.6% wider with an
-  M3 reserve and the mirrored SRAM on the M4 tracks (run merger-12 B)
-  keeps M3 under 73% at every cut and leaves 12,913 markers after one
-  round against 31,024, but its hold is worse (-16.5 ps) and it lowers
-  the merger's utilization to 47% and widens the top by 6 um, so it is
-  not adopted yet.
-  At the specified 54%, the same reserve with timing-driven placement at
-  density 0.55 (run merger-13 B, not in the committed flow) routes
-  globally without overflow, but hold reads -31.3 ps; it has no detailed
-  route yet.
+- The top has no clean route. Run top-12, on the merger's new row pins,
+  routes globally without overflow, keeps no overflow through the repairs
+  after it, and reads setup 0.0 ps at SS (estimates on the merger's
+  global-route views). Two bounded rounds of detailed routing leave
+  22,301 markers, a quarter of them at the north end of the centre column
+  beside the pass-through pins. The east banks' clock pins arrive 61 ps
+  after the top's registers against 30 ps allowed. The top's only
+  sign-off run is still that of run top-11 (older global route, one
+  round): it fails routing, slack (setup -128.3 ps, hold -42.9 ps),
+  clocks, electrical, IR drop (6.08% and 7.26% at the single point where
+  the analysis puts the merger's whole current), macros and levels; its
+  structure and crossings items are listed with their reasons and pass
+  in a run of those checks. `runs/row_pins.rst` and
+  `runs/routability.rst` have the figures.
+- The merger has no clean route yet. Run merger-14 (committed flow,
+  54% utilization) routes globally without overflow (setup -11.4 ps,
+  hold -25.4 ps at FF), and its unbounded detailed route fell to 308
+  markers after round 15, most of them above the north-west corner of the
+  mirrored south SRAM. Its final database, GDS and sign-off run wait for
+  that route. The merger's only sign-off run is still that of run
+  merger-11 (dirty route): it fails routing, DRC, LVS, parasitics, slack
+  (setup -68.6 ps, hold -12.6 ps) and slew (3 pins). The input registers'
+  hold at FF is a window between the corners: their clocks arrive 58 ps
+  before the mean at SS and 39 ps after it at FF.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
 - Flat timing across the routed levels misses setup by 229.7 ps (func SS,
@@ -149,7 +145,7 @@ and the top, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 20 to 25 minutes on 15 cores (1,499 s from a clean clone with an empty HOME on a busy machine, commit 5937565) |
+| `make ci` | everything CI runs, in about 13 to 25 minutes on 15 cores (788 s from a clean clone with an empty HOME beside a 7-thread route, commit feff349) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
