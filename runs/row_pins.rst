@@ -99,7 +99,7 @@ y 120 to 140 um, beside the DRAM port's pins. The route was still running
 when this record was written, so the merger has no final database,
 GDS or sign-off run from it yet.
 
-.. image:: pictures/l2p_merger_grt.png
+.. image:: pictures/l2p_merger_grt_row_pins.png
 
 Top, run top-12
 ---------------
@@ -144,6 +144,8 @@ where it was, the ICGx1 drove 100 um of wire (slew 732 ps, setup
      - 39,318
      - 0 overflow, wirelength 911,914 um; the incremental routes after
        repair stay without overflow
+
+.. image:: pictures/l2p_top_grt_row_pins.png
 
 The east banks' clock pins arrive 60.5 and 61.2 ps after the top's mean
 register arrival, counting their insertion delay, against 30 ps allowed
