@@ -88,10 +88,12 @@ from 0)::
     rounds 0-4     19,687  7,163  7,103  2,715  1,774
     rounds 5-9      1,400  1,231  1,112    981    975
     rounds 10-15      854    566    352    334    324    308
+    rounds 16-17      231  2,490
 
 Round 0 left more markers than merger-12 B's 12,913 (at 47%), and the
 rounds after it fell where merger-11's stalled at 18,827. The rounds took
-5 to 15 minutes each. After round 10, 753 of the 854 markers lay in
+5 to 25 minutes each, and round 17, where the router changes its costs,
+rose to 2,490. After round 10, 753 of the 854 markers lay in
 x 15 to 30 um, y 80 to 100 um, just above the north-west corner of the
 mirrored south SRAM (x 26.9 to 43.6 um, y 3.24 to 87.24 um), where its
 pins' wires turn north into the logic, and 98 in x 35 to 45 um,
@@ -100,6 +102,15 @@ when this record was written, so the merger has no final database,
 GDS or sign-off run from it yet.
 
 .. image:: pictures/l2p_merger_grt_row_pins.png
+
+Bank, run bank-15
+-----------------
+
+The bank rebuilt from an empty folder with the committed flow (route 0
+markers in 1,650 s, ECO, final and GDS) and its whole sign-off run
+(``signoff run signoff/l2p_bank.toml -j 6``, both modes) end as bank-14's
+did: ``SIGNOFF OPEN``, 26 checks pass, slack (setup -8.0 ps, hold
+-2.6 ps) and electrical open on their pending rows, record 19 of 19.
 
 Top, run top-12
 ---------------

@@ -394,22 +394,22 @@ record of each run that decided something is named in the last column.
      - routability
    * - bank-15
      - ``l2p_bank``
-     - rebuilt from an empty folder to GDS (final stage figures)
-     - +3.1 (final stage)
-     - 0
-     - +3.7 (final stage)
+     - rebuilt from an empty folder to GDS, whole sign-off (open on its pending rows)
+     - -8.0 (sign-off, 1 output port)
+     - -8.0 (sign-off)
+     - -2.6 (sign-off)
      - 0
      - 0
      - 4,270 (ECO stage)
      - row_pins
    * - merger-14
      - ``l2p_merger``
-     - detailed route, still running at the record (round 15)
+     - detailed route, still running at the record (round 17)
      - -11.4 (global route)
      - -162.7 (global route)
      - -25.4 (global route)
      - 0
-     - 308 after round 15 (router)
+     - 231 after round 16, 2,490 after round 17 (router)
      - 4,657 (global route)
      - row_pins
    * - top-12

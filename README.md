@@ -12,11 +12,11 @@ with four bank partitions and a merger partition.
 The bank partition has been taken to GDS and through a whole sign-off run
 on its ECO database, which ends SIGNOFF OPEN: every check passes but its
 listed setup, hold and slew misses; a rebuild from an empty folder
-repeats its figures (run bank-15). The merger, with the west banks' row
+repeats its figures and its sign-off result (run bank-15). The merger, with the west banks' row
 pins spread to a six-track pitch and their port registers at the pins,
-routes globally without overflow at its specified 54% and its detailed
-route converges (308 markers after round 15, run merger-14, still
-running at the last record); its earlier dirty layout (run merger-11) is
+routes globally without overflow at its specified 54%, and its detailed
+route fell to 231 markers in 16 rounds before the router's cost change
+in round 17 raised them to 2,490 (run merger-14, not finished); its earlier dirty layout (run merger-11) is
 the one that has been through sign-off. On those pins the top routes
 globally without overflow and with setup met (run top-12), and two
 bounded rounds of detailed routing leave 22,301 markers. The design is
@@ -43,7 +43,7 @@ only.
 | Channels between partitions | at most 10 um | 8.21 um (merger), east arm 9.72 um | top-6 | 1670dec |
 | Outline | about 1.2:1 | 348.6 x 302.4 um, 1.15:1 | top-6 | 1670dec |
 | Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.24%, top 6.08% VDD and 7.26% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-11, top-11 | 91e2b7d, 5937565 |
-| Detailed route | 0 markers | bank 0; merger 308 after round 15 (unbounded route still running); top 22,301 after two rounds (bounded) | bank-13, merger-14, top-12 | 03c7465, c0e93bc, feff349 |
+| Detailed route | 0 markers | bank 0; merger 231 after round 16, 2,490 after round 17 (unbounded route, not finished); top 22,301 after two rounds (bounded) | bank-13, merger-14, top-12 | 03c7465, c0e93bc, feff349 |
 | Power in the workload | no limit set | bank 23.9 mW, merger 18.8 mW, top 131.9 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-11, top-11 | 03c7465, 91e2b7d, 5937565 |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 25,166, merger 18,972, top 25,529 | bank-9, merger-7, top-5 | 2c6154e, 83fdf30 |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
@@ -115,10 +115,13 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   `runs/routability.rst` have the figures.
 - The merger has no clean route yet. Run merger-14 (committed flow,
   54% utilization) routes globally without overflow (setup -11.4 ps,
-  hold -25.4 ps at FF), and its unbounded detailed route fell to 308
-  markers after round 15, most of them above the north-west corner of the
-  mirrored south SRAM. Its final database, GDS and sign-off run wait for
-  that route. The merger's only sign-off run is still that of run
+  hold -25.4 ps at FF), and its unbounded detailed route fell to 231
+  markers after round 16 and rose to 2,490 in round 17, where the router
+  changes its costs; after round 10 most of them lay above the north-west corner of the
+  mirrored south SRAM. The route stage is unbounded and had run 3 h 50 min
+  at 7 threads when the session that started it ended, so `make
+  route-l2p_merger` now takes hours. Its final database, GDS and sign-off
+  run wait for that route. The merger's only sign-off run is still that of run
   merger-11 (dirty route): it fails routing, DRC, LVS, parasitics, slack
   (setup -68.6 ps, hold -12.6 ps) and slew (3 pins). The input registers'
   hold at FF is a window between the corners: their clocks arrive 58 ps
