@@ -119,7 +119,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   markers after round 16 and rose to 2,490 in round 17, where the router
   changes its costs; after round 10 most of them lay above the north-west corner of the
   mirrored south SRAM. The route stage is unbounded and had run 3 h 50 min
-  at 7 threads when the session that started it ended, so `make
+  at 7 threads without finishing when these figures were taken, so `make
   route-l2p_merger` now takes hours. Its final database, GDS and sign-off
   run wait for that route. The merger's only sign-off run is still that of run
   merger-11 (dirty route): it fails routing, DRC, LVS, parasitics, slack
