@@ -103,10 +103,15 @@ report_clock_skew -setup -include_internal_latency
 report_clock_skew -hold -include_internal_latency
 sta::redirect_file_end
 
-# Repair setup, then hold at this corner, and legalize the new cells. Hold
-# at the fast corner is repaired in a session of its own (run_hold.tcl).
+# Repair setup, then hold at this corner, first by delay cells sized to
+# each register's miss and then by repair for the rest (the partitions'
+# pins among them), and legalize the new cells. Hold at the fast corner is
+# repaired in a session of its own (run_hold.tcl).
 repair_timing -setup -setup_margin 0 -skip_buffering
+unset_dont_use [get_lib_cells $hold_delay_cells]
+mend_hold $hold_margin $hold_mend_cells_slow 1.0 placement
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose

@@ -9,11 +9,47 @@ set_flow_dont_use
 source flow/l2p_top/clock.tcl
 source flow/l2p_top/route.tcl
 
+# The router takes a net for a clock net only where the timer finds a
+# clock, so the constraints are read before the route as well. Without
+# them it found no clock net (run top-13), routed the clock as a signal on
+# M2 to M7, and took the net to the east partitions' branch 282 um round
+# a 105 um span past the full east arm (run top-12), which put the east
+# banks' and the merger's clock pins 52 to 74 ps late.
+read_constraints $func_sdc
+free_scan_inputs
+
 # route signals on M2 to M7 and clocks on M4 to M7
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route_clean $out 5_2_grt
+
+# End an incremental route after a repair, and allow it to end with a few
+# congested gcells, which the detailed router clears, rather than route
+# every net again. After the hold repair the incremental route left one
+# overflow in one gcell at the east arm's south edge (run top-14, second
+# try); a fresh route of every net then ended without overflow, but took
+# the clock net to the east banks' and the merger's branch round the
+# full arm again, which put their clock pins 119 to 131 ps late and setup
+# at -96.7 ps (third try). More than the limit stops the stage.
+set incremental_overflow_limit 10
+
+proc finish_incremental_route {name} {
+  global out incremental_overflow_limit
+  set report $out/reports/${name}_congestion.rpt
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all {violation type:} [read $channel]]
+    close $channel
+  }
+  puts "Incremental global route after $name: $overflow congested gcells"
+  if {$overflow > $incremental_overflow_limit} {
+    error "the incremental route after $name left $overflow congested gcells, over $incremental_overflow_limit, in $report"
+  }
+}
 
 # Read the constraints on the routed wires. The port budgets count from
 # the register nearest the mean clock arrival, and one chosen on
@@ -27,26 +63,33 @@ free_scan_inputs
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_2_grt_repair_design_congestion.rpt
+finish_incremental_route 5_2_grt_repair_design
 
 # Repair setup by sizing and hold at this corner on the routed wires, then
 # legalize. Hold at the fast corner keeps the margin that its own session
 # gave it after the tree.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_buffering
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_2_grt_repair_timing_congestion.rpt
+finish_incremental_route 5_2_grt_repair_timing
 
-# Repair slews once more on the final global route, then legalize.
-# Without this pass two nets into the partitions ended the stage over the
-# 320 ps limit.
+# Repair slews once more on the final global route, then hold at this
+# corner, and legalize. Without this pass two nets into the partitions
+# ended the stage over the 320 ps limit; without the hold repair after it,
+# a pass-through input whose HB4 hold cell it had resized to a buffer
+# missed hold by 75 ps (run top-14, fourth try).
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_2_grt_final_repair_congestion.rpt
+finish_incremental_route 5_2_grt_final_repair
 
 # ASAP7's technology LEF states no antenna rules, so this is expected to
 # find nothing

@@ -5,6 +5,7 @@
 # is repaired and reported in a session of its own, as sign-off times it.
 set stage_start [clock seconds]
 source flow/l2p_top/setup.tcl
+source flow/lib/cts.tcl
 set stage $::env(HOLD_STAGE)
 read_db $::env(HOLD_DB)
 read_timing_views fast
@@ -24,9 +25,14 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_inputs
 
-# repair hold with the margin and legalize the new cells
+# Repair hold with the margin, first by delay cells sized to each
+# register's miss (clock.tcl), then by repair for the rest, and legalize
+# the new cells.
 if {[info exists ::env(HOLD_OUT)]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  mend_hold $hold_margin $hold_mend_cells_fast 3.0 placement
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_delay_cells]
   detailed_placement
   check_placement -verbose
   global_connect
