@@ -442,3 +442,13 @@ record of each run that decided something is named in the last column.
      - 23,807 after round 1 (router)
      - 6,187 (global route)
      - route_relief
+   * - top-14
+     - ``l2p_top``
+     - GDS after two bounded rounds of detailed routing, on the bank-15 and merger-15 final views; sign-off run of its layout, timing, power and bench checks (open on its pending rows)
+     - -125.8 (sign-off, func SS)
+     - -18,696.6 (final stage)
+     - -7.6 at FF (sign-off, func); -155.0 at SS (sign-off, scan_shift)
+     - 0
+     - 22,703 after round 1 (router); 21,993 (sign-off checker)
+     - 5,824 (sign-off)
+     - clock_nets

@@ -19,11 +19,14 @@ GDS and a whole sign-off run in both modes from its route database,
 which ends SIGNOFF OPEN: 24 checks pass, among them DRC, LVS,
 parasitics and IR drop, and routing (1 marker), slack and slew stay open
 on their pending rows. Its ECO stage now reroutes from a fresh global
-route; that reroute was still running when these figures were taken. The
-top routes globally without overflow (run top-13), and two bounded rounds
-of detailed routing leave 23,807 markers; the largest group, at the north
-end of the centre column, comes from 2,342 hold buffers on the
-pass-through inputs. The design is not signed off. The RTL is frozen at
+route (run merger-16, see the open items). The top now routes its clock
+as clock nets, which keeps the partitions' clock pins within 21 ps of its
+registers, and repairs hold with delay cells sized to each miss (run
+top-14). It has been taken through two bounded rounds of detailed
+routing (22,703 markers), its final stage and GDS, and a sign-off run of
+its layout, timing, power and bench checks, in which 15 checks pass and
+the rest but DRC and LVS, which were not run, are open on their pending
+rows. The design is not signed off. The RTL is frozen at
 commit 49f5571. The figures below are from the runs and commits named in
 the table.
 
@@ -36,8 +39,8 @@ only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -8.0 ps (sign-off, 1 output port); merger -43.2 ps (sign-off, route database without ECO, 86 endpoints); top -128.3 ps (sign-off of layout and timing checks, one-round route) | bank-13, merger-15, top-11 | 03c7465, b6d7235, 5937565 |
-| Hold at FF | slack >= 0 | bank -2.6 ps (sign-off, 14 endpoints); merger -21.2 ps (sign-off, 939 endpoints); top -42.9 ps (sign-off, 265 endpoints) | bank-13, merger-15, top-11 | 03c7465, b6d7235, 5937565 |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -8.0 ps (sign-off, 1 output port); merger -43.2 ps (sign-off, route database without ECO, 86 endpoints); top -125.8 ps (sign-off of layout and timing checks, two-round route, 539 endpoints) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
+| Hold at FF | slack >= 0 | bank -2.6 ps (sign-off, 14 endpoints); merger -21.2 ps (sign-off, 939 endpoints); top -7.6 ps (sign-off, 21 endpoints; scan_shift -155.0 ps at SS on the CSR inputs) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | sign-off goals, bench `+test=workload` | 33f4208 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000 | sign-off goals, bench `+test=workload` | 33f4208 |
 | Line and branch coverage | 90% | 100% and 100% at every level (top in CI; bank and merger in their sign-off runs) | coverage, bank-10 and merger-15 sign-off | 8fd5cd9, b6d7235 |
@@ -46,9 +49,9 @@ only.
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger), east arm 9.72 um | top-6 | 1670dec |
 | Outline | about 1.2:1 | 348.6 x 302.4 um, 1.15:1 | top-6 | 1670dec |
-| Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.35%, top 6.08% VDD and 7.26% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-15, top-11 | 91e2b7d, b6d7235, 5937565 |
-| Detailed route | 0 markers | bank 0; merger 1 (router; 0 in the sign-off's DRC windows); top 23,807 after two rounds (bounded) | bank-13, merger-15, top-13 | 03c7465, b6d7235, b6d7235 with the dropped pass-through spacing trial |
-| Power in the workload | no limit set | bank 23.9 mW, merger 18.9 mW, top 131.9 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-15, top-11 | 03c7465, b6d7235, 5937565 |
+| Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.35%, top 6.12% VDD and 7.32% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-15, top-14 | 91e2b7d, b6d7235, 73845f4 |
+| Detailed route | 0 markers | bank 0; merger 1 (router; 0 in the sign-off's DRC windows); top 22,703 after two rounds (bounded; 21,993 by the sign-off's checker) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
+| Power in the workload | no limit set | bank 23.9 mW, merger 18.9 mW, top 132.6 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 25,166, merger 18,972, top 25,529 | bank-9, merger-7, top-5 | 2c6154e, 83fdf30 |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
 
@@ -86,14 +89,19 @@ Closed:
   and 17 of 20 in control), IR drop (0.35%) and power (18.9 mW), and the
   record of its figures is renewed. The summary and the worst paths are
   in `runs/excerpts/`, and `runs/route_relief.rst` has the run.
-- The top through a final database and GDS (run top-11, one bounded
-  round of detailed routing on an older global route) and a sign-off run
-  of its layout, timing, power and bench checks: 13 pass, among them the
-  bench, parasitics, corners, power, grid, placement and design.
-  Equivalence and gate-level simulation pass at the top in a run of their
-  own (commit a7014bc). The scan
-  shift simulation passes on it in Verilator and Icarus through all 56
-  chains, and its SLVT share and channels pass `make targets`.
+- The top through a final database and GDS (run top-14, two bounded
+  rounds of detailed routing, on the bank-15 and merger-15 final views,
+  commit 73845f4) and a sign-off run of its layout, timing, power and
+  bench checks: 15 pass, among them structure, crossings, macros,
+  placement, grid, parasitics, corners, sdc, constrained, exceptions,
+  power, rtl and the bench. The global route stage reads the constraints
+  before routing, so that the router treats the clock as clock nets: the
+  partitions' clock pins now sit within 21 ps of the top registers' mean
+  at SS, against up to 74 ps in run top-13. `runs/clock_nets.rst` has
+  the runs. Equivalence and gate-level simulation pass at the top in a
+  run of their own on top-11 (commit a7014bc), and the scan shift
+  simulation, `make targets` and `make handoff` ran on top-11's final
+  database; none of them was run again on top-14's.
 - The scan shift simulation (`make scan-shift-sim`) passes on the final
   databases of every level. The four-state reset simulation
   (`make four-state-reset`) passes. Flat timing (`make flat-timing`) runs
@@ -106,27 +114,29 @@ Closed:
   `make top-views-l2p_top`.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The top has no clean route. Run top-13, on the merger-15 global-route
-  views, routes globally without overflow (setup -10.7 ps at SS,
-  estimates on the merger's global-route views), and two bounded rounds
-  of detailed routing leave 23,807 markers (top-12: 22,301). 8,431 of
-  them lie at the north end of the centre column, where 2,342 hold
-  buffers sit on the 513 pass-through inputs: the inputs' budget counts
-  from a register behind a clock gate on the partitions' tree, whose
-  clock arrives 52 ps (FF) before that of the stage registers on the
-  registers' own tree. Spreading the pass-through stage over more rows
-  (the run's trial) made that end worse and was dropped. The east banks'
-  and the merger's clock pins arrive 73, 74 and 52 ps after the top's
-  registers against 30 ps allowed, because in run top-12 the global
-  route took the net to their branch 140 um out of its way past the full
-  east arm (not traced again in top-13). The
-  top's only sign-off run is still that of run top-11 (older global
-  route, one round): it fails routing, slack (setup -128.3 ps, hold
-  -42.9 ps), clocks, electrical, IR drop (6.08% and 7.26% at the single
-  point where the analysis puts the merger's whole current), macros and
-  levels; its structure and crossings items are listed with their
-  reasons and pass in a run of those checks. `runs/route_relief.rst`,
-  `runs/row_pins.rst` and `runs/routability.rst` have the figures.
+- The top has no clean route. Run top-14 routes globally without
+  overflow (setup -5.5 ps at SS), and two bounded rounds of detailed
+  routing leave 22,703 markers (top-13: 23,807). The north end of the
+  centre column fell from 8,431 to 4,732 markers, with 1,599 hold cells
+  there against 2,342 buffers; about half of the markers now lie in the
+  column between y 75 and 150 um, where the arms cross it, which was not
+  traced. The pass-through inputs still need about 60 ps of hold at FF,
+  mostly the 5% derates on the clock latency that the port budget's
+  reference register and the capturing register do not share (the
+  top registers' mean arrival is 631 ps at SS on the final stage). Its
+  sign-off run (top-14) is open on routing (4,812 shorts), slack (func
+  setup -125.8 ps on 539 endpoints, hold -7.6 ps; scan_shift hold
+  -155.0 ps on the CSR inputs, whose registers are clocked through the
+  CSR gate's cloned tree), clocks (clock slew at TT on 62 pins),
+  electrical (48 pins over the slew limit), IR drop (6.12% and 7.32% at
+  the single point where the analysis puts the merger's whole current)
+  and levels. A full global route of every net can still take the clock
+  net to the east branch round the full east arm (119 to 131 ps late in
+  one try), so the incremental routes after repair are allowed to end
+  with up to 10 congested gcells rather than route everything again;
+  0 were left in the committed run. `runs/clock_nets.rst`,
+  `runs/route_relief.rst`, `runs/row_pins.rst` and `runs/routability.rst`
+  have the figures.
 - The merger's timing and one marker. Finished from its route database,
   the merger misses setup by 43.2 ps at SS (86 endpoints, bank row inputs
   into `load_data`), output setup by 18.1 ps (4 ports), hold by 21.2 ps
@@ -139,8 +149,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   ECO stage's repairs (787 hold delay cells) overfilled the incremental
   global route (GRT-0232); the stage now reroutes from a fresh global
   route, which ends without overflow on the same repairs (commit
-  37ba0ba), and its detailed route had not finished when these figures
-  were taken. The remaining marker is a metal spacing between a
+  37ba0ba). Run merger-16 ran it to the end of its repairs (787 delay
+  cells; 1,147 input pins, the bank row inputs among them, take no delay
+  cell within their setup slack, so their hold stays open), and its
+  detailed route held 3 markers from round 16 to round 46, after which
+  round 47 ran on one worker for over an hour; it had not finished when
+  these figures were taken. The remaining marker is a metal spacing between a
   read-data wire and the north SRAM at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
@@ -149,8 +163,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   by 284.7 ps (SS) on the chains between the top and the partitions; one
   merger net is open.
 - The top's DRC needs about six hours in the sign-off command's windows,
-  and its LVS had not finished in 40 minutes (37 GB); neither has a
-  result yet.
+  and its LVS had not finished in 40 minutes (37 GB), both on top-11's
+  GDS; neither has a result yet, and neither was run on top-14's.
 - The bank's and the merger's stage scripts repeat each other and should
   become one script with the level as a parameter.
 
@@ -164,7 +178,7 @@ and the top, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 13 to 25 minutes on 15 cores (972 s from a clean clone with an empty HOME beside a 7-thread route, commit 0884203) |
+| `make ci` | everything CI runs, in about 13 to 25 minutes on 15 cores (945 s from a clean clone with an empty HOME beside a 7-thread route, commit 73845f4) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
