@@ -48,6 +48,12 @@ ci-early-l2p_merger: synth-l2p_merger
 ci-early-l2p_top: synth-l2p_top
 	$(SIGNOFF) run signoff/l2p_top.toml --early $(OUT)/l2p_top/1_synth.v -j $(JOBS) --out $(OUT)/signoff/early_l2p_top
 
+# Each partition is finished from the database that its sign-off run
+# judged: the bank from its ECO stage. A level without an entry here is
+# finished from its route database; LEVEL_ROUTED on the command line
+# overrides both.
+l2p_bank_ROUTED ?= $(OUT)/l2p_bank/5_4_eco.odb
+
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/signoff.mk
