@@ -56,7 +56,15 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route_clean $out 5_4_eco
-detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# The detailed route is bounded to 24 rounds (the router counts from 0).
+# Both reroutes of this stage so far came down to 3 markers by round 16
+# and kept them through every later round they reached (39 and 46); in
+# the second, round 47 then ran on one worker for over an hour, and the
+# run had no database after nearly four hours (runs merger-15 trial and
+# merger-16). The route stage reached its last marker by round 21.
+detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter 23
 set markers [count_drc_markers $out/reports/5_4_eco_drc.rpt]
 puts "ECO detailed route: $markers markers left"
 

@@ -153,8 +153,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   cells; 1,147 input pins, the bank row inputs among them, take no delay
   cell within their setup slack, so their hold stays open), and its
   detailed route held 3 markers from round 16 to round 46, after which
-  round 47 ran on one worker for over an hour; it had not finished when
-  these figures were taken. The remaining marker is a metal spacing between a
+  round 47 ran on one worker for over an hour, and the run was stopped
+  without a database. The stage's detailed route is now bounded to 24
+  rounds, which has not been run yet. The remaining marker is a metal spacing between a
   read-data wire and the north SRAM at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
