@@ -224,8 +224,8 @@ the detailed route left, by round::
 and 3 in each of rounds 16 to 46. Round 47 then ran on one worker with no
 log line from 05:11 on.
 
-Round 47 had written nothing for 75 minutes when the run was stopped at
-06:27, so merger-16 has no database. The markers after round 40 were an
+Round 47 had written nothing for over 70 minutes when the run was stopped at
+06:23, so merger-16 has no database. The markers after round 40 were an
 M2 spacing between ``u_page.buffer_a[31]`` and the north SRAM at its pin
 edge (26.88, 205.54 um), and an M5 spacing and a V4 cut spacing on the
 AXI write gate's clock net ``clknet_0_u_axi.u_w_gate.gated_clk`` at
