@@ -205,6 +205,51 @@ in ``runs/excerpts/l2p_top14_worst_paths.txt``.
   its own. On that branch the clone tree's root buffer drives 46.3 fF,
   and the buffer after it takes 161 ps.
 
+Flat timing
+-----------
+
+``make flat-timing CHECKS_THREADS=4`` ran on the sign-off folders of
+top-14, bank-15 and merger-15 (each level's final netlist and SPEF), at
+SS and FF in both modes. Every input was read, every loaded driver
+annotated, and every check below fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst path
+   * - func SS
+     - -344.1 (TNS -21,041.1)
+     - +1.0
+     - ``scan_in[45]`` into the merger's ``u_ring.g_row[8].follow[22]``
+   * - func FF
+     - met
+     - -8.1 (TNS -72.1)
+     - ``req_data[82]`` into ``u_front_end.request_ppa[18]``
+   * - scan_shift SS
+     - +4,996.9
+     - -481.0 (TNS -60,694.7)
+     - ``u_csr.write_data[14]`` into ``u_front_end.request_ppa[1]``
+   * - scan_shift FF
+     - +5,327.6
+     - -297.9 (TNS -28,350.7)
+     - the same
+
+The functional setup misses come from scan inputs, which the functional
+mode times with the port budget of 444 ps: the top's wire from the
+buffer at ``scan_in[45]`` to the merger's pin has 300 ps of delay and an
+897 ps edge at the pin, and the merger's HB4 hold cell behind the pin
+then takes 378 ps; ``scan_in[24]`` into bank 1 is alike (586 ps edge,
+-87.9 ps). The top's repair leaves these wires alone because the
+partitions' timing views set no slew limit on their input pins (see the
+fourth and fifth tries above). In the shift mode the worst paths run
+from the CSR registers into the front end's scan inputs; the flat
+session starts ``csr_clk`` at the CSR gate's output with no latency
+before it, where the sign-off run counts the tree up to the gate. Why
+the two differ was not investigated.
+
 Merger ECO, run merger-16
 -------------------------
 

@@ -159,10 +159,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   read-data wire and the north SRAM at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
-- Flat timing across the routed levels misses setup by 229.7 ps (func SS,
-  into the merger), hold by 42.9 ps (func FF) and, in the shift mode, hold
-  by 284.7 ps (SS) on the chains between the top and the partitions; one
-  merger net is open.
+- Flat timing across the routed levels (top-14, bank-15, merger-15)
+  misses setup by 344.1 ps (func SS, a scan input into the merger over an
+  unbuffered top wire: the partitions' timing views set no slew limit on
+  their input pins), hold by 8.1 ps (func FF) and, in the shift mode,
+  hold by 481.0 ps (SS) from the CSR registers, whose clock the flat
+  session starts at the CSR gate with no latency (not investigated).
 - The top's DRC needs about six hours in the sign-off command's windows,
   and its LVS had not finished in 40 minutes (37 GB), both on top-11's
   GDS; neither has a result yet, and neither was run on top-14's.
