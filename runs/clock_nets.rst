@@ -176,7 +176,7 @@ The sign-off command ran the same checks as on top-11 (``signoff run
 signoff/l2p_top.toml --only lock,size,design,structure,placement,grid,
 macros,routing,antenna,parasitics,electrical,slack,corners,clocks,sdc,
 constrained,exceptions,crossings,power,ir,levels,rtl,bench -j 8``, 16
-minutes). DRC and LVS were not run on this GDS; coverage and mutants run
+minutes). DRC was not run on this GDS, and LVS ran on its own (below); coverage and mutants run
 in CI, and equivalence and gate-level simulation were not run again. The
 summary is in ``runs/excerpts/l2p_top14_signoff.txt`` and the worst paths
 in ``runs/excerpts/l2p_top14_worst_paths.txt``.
@@ -193,6 +193,13 @@ in ``runs/excerpts/l2p_top14_worst_paths.txt``.
   checker, 4,812 shorts), slack, clocks (clock slew at TT 125.4 ps on 62
   of 6,566 pins), electrical (48 pins over the slew limit at SS), IR drop
   (6.12% and 7.32% at the merger's lumped current point) and levels.
+- LVS, in a run of its own (``signoff run signoff/l2p_top.toml --only
+  lvs -j 2``, 14 minutes, 4.7 GB of memory when sampled once):
+  6 of 7 items pass (no net open among 41,262, every port labelled, every
+  n-well tapped, no device shape over the cells, GDS and database agree);
+  718 shorts from the unfinished route fail, VDD to VSS among them. The
+  partitions are traced to their pins, not inside. On top-11's GDS the
+  same check held 37 GB after 40 minutes without a result.
 - Slack: func setup -125.8 ps at SS on 539 endpoints, from front-end
   registers into the response slots' clock-gate enables and the miss
   request registers, on wires that the two rounds left with shorts.

@@ -444,7 +444,7 @@ record of each run that decided something is named in the last column.
      - route_relief
    * - top-14
      - ``l2p_top``
-     - GDS after two bounded rounds of detailed routing, on the bank-15 and merger-15 final views; sign-off run of its layout, timing, power and bench checks (open on its pending rows)
+     - GDS after two bounded rounds of detailed routing, on the bank-15 and merger-15 final views; sign-off run of its layout, timing, power and bench checks, and of LVS alone (open on their pending rows)
      - -125.8 (sign-off, func SS)
      - -18,696.6 (final stage)
      - -7.6 at FF (sign-off, func); -155.0 at SS (sign-off, scan_shift)

@@ -25,8 +25,9 @@ registers, and repairs hold with delay cells sized to each miss (run
 top-14). It has been taken through two bounded rounds of detailed
 routing (22,703 markers), its final stage and GDS, and a sign-off run of
 its layout, timing, power and bench checks, in which 15 checks pass and
-the rest but DRC and LVS, which were not run, are open on their pending
-rows. The design is not signed off. The RTL is frozen at
+the others run are open on their pending rows; a run of its LVS alone
+fails only on the route's 718 shorts, and its DRC has not been run. The
+design is not signed off. The RTL is frozen at
 commit 49f5571. The figures below are from the runs and commits named in
 the table.
 
@@ -165,9 +166,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   their input pins), hold by 8.1 ps (func FF) and, in the shift mode,
   hold by 481.0 ps (SS) from the CSR registers, whose clock the flat
   session starts at the CSR gate with no latency (not investigated).
-- The top's DRC needs about six hours in the sign-off command's windows,
-  and its LVS had not finished in 40 minutes (37 GB), both on top-11's
-  GDS; neither has a result yet, and neither was run on top-14's.
+- The top's LVS (`signoff run signoff/l2p_top.toml --only lvs`, 14
+  minutes on top-14's GDS) fails only on 718 shorts from the unfinished
+  route, VDD to VSS among them; no net is open, and the ports, wells,
+  devices and the GDS against the database pass. The top's DRC needs
+  about six hours in the sign-off command's windows (12 of 217 windows in
+  35 minutes at 3 jobs on top-11's GDS) and has no result yet.
 - The bank's and the merger's stage scripts repeat each other and should
   become one script with the level as a parameter.
 
