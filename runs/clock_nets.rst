@@ -257,6 +257,27 @@ session starts ``csr_clk`` at the CSR gate's output with no latency
 before it, where the sign-off run counts the tree up to the gate. Why
 the two differ was not investigated.
 
+Slew limit on the partitions' input pins, trial top-15x
+-------------------------------------------------------
+
+The partitions' timing views (``flow/l2p_top/views.tcl``) now give each
+input pin the cells' slew limit, 320 ps, so that the top's repair buffers
+the wires into them. Run top-15x took the top from synthesis through
+global route in a folder of its own (``make OUT=build/top15x
+TOP_PARTITION_OUT=build grt-l2p_top``, same partitions as top-14):
+
+- views: 165 input pins of the bank and 1,463 of the merger limited;
+- placement repair: 4,958 buffers in 1,795 nets, against 3,552 in 1,115
+  nets in top-14; setup +2.5 ps at placement;
+- global route: 0 overflow and 0 congested gcells after repair, setup
+  -16.8 ps (TNS -61.9 ps) and hold +10.9 ps at SS, 39,745 cells (top-14:
+  38,333), 910,358 um of guides (top-14: 886,783), M2 29.4% and M3 31.3%
+  (top-14: 24.2% and 29.1%); partition clocks within 28.8 ps.
+
+The worst setup path at global route runs from ``return_slot[15]`` into a
+response slot's clock-gate enable, as in top-14's sign-off. The trial was
+not routed in detail, and flat timing has not been run on it.
+
 Merger ECO, run merger-16
 -------------------------
 

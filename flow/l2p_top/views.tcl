@@ -91,7 +91,18 @@ dict for {pin value} $constants {
   set text [string cat [string range $text 0 [expr {$end - 1}]] \
     "\n      function : \"$value\";" [string range $text $end end]]
 }
+
+# The model gives its input pins no slew limit, so the top's repair left
+# wires from the top's cells to the partitions' pins with edges of up to
+# 897 ps at the pin, which the model's scalar constraints do not see and
+# flat timing does (a scan input into the merger at -344.1 ps, run
+# top-14). Each input pin takes the cells' own limit, 320 ps.
+set limited [regsub -all {(\n\s*)direction : input;} $text "\\1direction : input;\\1max_transition : 320;" text]
+if {!$limited} {
+  error "no input pin found in $file"
+}
+
 set channel [open $file w]
 puts -nonewline $channel $text
 close $channel
-puts "Timing model written to $file, [dict size $constants] tied outputs marked as constants"
+puts "Timing model written to $file, [dict size $constants] tied outputs marked as constants, $limited input pins limited to 320 ps"

@@ -160,6 +160,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   read-data wire and the north SRAM at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
+- The partitions' timing views now limit the slew at their input pins
+  to 320 ps (commit after top-14), so the top's figures above come from
+  views without that limit. Trial top-15x takes the change through
+  global route (setup -16.8 ps, 0 overflow, 1,406 more buffers at
+  placement); it has not been routed in detail, and the top needs a run
+  from its views on it.
 - Flat timing across the routed levels (top-14, bank-15, merger-15)
   misses setup by 344.1 ps (func SS, a scan input into the merger over an
   unbuffered top wire: the partitions' timing views set no slew limit on
