@@ -200,6 +200,11 @@ in ``runs/excerpts/l2p_top14_worst_paths.txt``.
   718 shorts from the unfinished route fail, VDD to VSS among them. The
   partitions are traced to their pins, not inside. On top-11's GDS the
   same check held 37 GB after 40 minutes without a result.
+- The project's scan shift simulation (``make scan-shift-sim-l2p_top``)
+  passes on top-14's final database with the bank-15 and merger-15
+  netlists, in Verilator and in Icarus (four-state), through all 56
+  chains; ``make targets-l2p_top`` passes (SLVT 11.3%, 4,316 of 38,333
+  cells; east arm 9.72 um, merger channel 8.21 um).
 - Slack: func setup -125.8 ps at SS on 539 endpoints, from front-end
   registers into the response slots' clock-gate enables and the miss
   request registers, on wires that the two rounds left with shorts.
