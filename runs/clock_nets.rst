@@ -310,5 +310,15 @@ AXI write gate's clock net ``clknet_0_u_axi.u_w_gate.gated_clk`` at
 (39.77, 165.65 um). The ECO stage's detailed route is now bounded to 24
 rounds (``flow/l2p_merger/run_eco.tcl``): both of its reroutes came down
 to 3 markers by round 16 and kept them as long as they ran, and the route
-stage of merger-15 reached its last marker by round 21. The bounded stage
-has not been run yet.
+stage of merger-15 reached its last marker by round 21.
+
+Run merger-17 ran the bounded stage (``make eco-l2p_merger``, commit
+d462357) from 06:43 to 08:01, 77 minutes. Its repairs and its detailed
+route repeated merger-16's round by round (18,126 markers after round 0,
+3 from round 16), and the stage ended after round 23 with 3 markers and
+its database. On its global-route estimates the stage reads setup
+-97.5 ps (TNS -52,027.5 ps) at SS and hold -28.0 ps at FF, against
+-42.4 ps and -29.2 ps on the extraction before repair. Those estimates
+were not compared with an extraction: the final stage and a sign-off run
+on this database have not been run, and the merger's final views, which
+top-14 used, still come from its route database.

@@ -452,3 +452,13 @@ record of each run that decided something is named in the last column.
      - 22,703 after round 1 (router); 21,993 (sign-off checker)
      - 5,824 (sign-off)
      - clock_nets
+   * - merger-17
+     - ``l2p_merger``
+     - ECO stage on merger-15's route database, detailed route bounded to 24 rounds (final stage not run)
+     - -97.5 (ECO stage, global-route estimates)
+     - -52,027.5 (ECO stage, global-route estimates)
+     - -28.0 at FF (ECO stage, global-route estimates)
+     - 0
+     - 3 after round 23 (router)
+     - 4,885 (ECO stage)
+     - clock_nets

@@ -156,9 +156,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   cell within their setup slack, so their hold stays open), and its
   detailed route held 3 markers from round 16 to round 46, after which
   round 47 ran on one worker for over an hour, and the run was stopped
-  without a database. The stage's detailed route is now bounded to 24
-  rounds, which has not been run yet. The remaining marker is a metal spacing between a
-  read-data wire and the north SRAM at its pin edge.
+  without a database. With the detailed route bounded to 24 rounds, run
+  merger-17 ended in 77 minutes with 3 markers and a database; on its
+  global-route estimates it reads setup -97.5 ps and hold -28.0 ps, not
+  yet checked by extraction, and its final stage and sign-off run have
+  not been run. The route database's remaining marker is a metal spacing
+  between a read-data wire and the north SRAM at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
 - The partitions' timing views now limit the slew at their input pins
