@@ -116,6 +116,7 @@ no_spef_case = $(call flat_case,no_spef) FLAT_MERGER_VIEWS=$(CHECKS_OUT)/cases/n
 cut_spef_case = $(call flat_case,cut_spef) FLAT_MERGER_VIEWS=$(CHECKS_OUT)/cases/cut_spef/l2p_merger
 wrong_netlist_case = $(call flat_case,wrong_netlist) FLAT_BANK_VIEWS=$(FLAT_MERGER_VIEWS)
 hold_margin_case = $(call flat_case,hold_margin) FLAT_SDC=tests/cases/l2p_top.func.hold_margin.sdc
+blocked_gates_case = $(call flat_case,blocked_gates) FLAT_SDC=tests/cases/l2p_top.func.blocked_gates.sdc
 
 flat-timing-cases:
 	@rm -rf $(CHECKS_OUT)/cases/no_spef $(CHECKS_OUT)/cases/cut_spef
@@ -129,3 +130,4 @@ flat-timing-cases:
 	$(call expect_failure,cut_spef,$(cut_spef_case),^FAIL parasitics)
 	$(call expect_failure,wrong_netlist,$(wrong_netlist_case),^FAIL link)
 	$(call expect_failure,hold_margin,$(hold_margin_case),^FAIL hold/func/SS)
+	$(call expect_failure,blocked_gates,$(blocked_gates_case),^FAIL constrained)

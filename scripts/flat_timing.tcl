@@ -188,6 +188,34 @@ if {[dict size $listed] != 2 || [llength $unparsed]} {
   puts "note tie cells: $ties(unannotated) unannotated, $ties(partially\ unannotated) partially annotated"
 }
 
+# Every endpoint must have a clock, or its paths are silently left out.
+# check_setup prints one line for the count, and nothing when every
+# endpoint is constrained; any other line fails the item.
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set log [sta::redirect_string_end]
+set unconstrained 0
+set unparsed {}
+foreach line [split $log \n] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set unconstrained $count
+  } elseif {[string trim $line] ne ""} {
+    lappend unparsed $line
+  }
+}
+if {[llength $unparsed]} {
+  verdict 0 constrained "check_setup not understood: [lrange $unparsed 0 2]"
+} else {
+  verdict [expr {$unconstrained == 0}] constrained "$unconstrained unconstrained endpoints"
+}
+if {$unconstrained} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set channel [open $reports/unconstrained.txt w]
+  puts -nonewline $channel [sta::redirect_string_end]
+  close $channel
+}
+
 # worst paths and slack
 set format {-format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1}
 report_checks -path_delay max -group_path_count 20 {*}$format > $reports/setup_paths.txt
