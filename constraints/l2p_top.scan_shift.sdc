@@ -43,11 +43,28 @@ foreach master {fakeram7_64x256 fakeram_256x128} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Every port is timed on clk in this mode, with the tester's 4.0 ns.
+# Every port takes the tester's 4.0 ns. Each counts from the mean clock
+# arrival at the registers that it meets, as in the functional mode: the
+# AXI4-Lite ports and their reset from csr_clk's, whose registers are
+# clocked through the CSR gate, and every other port from clk's.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+set csr [at_mean_arrival csr_clk]
+set csr_inputs [get_ports {csr_awaddr[*] csr_awvalid csr_wdata[*] csr_wstrb[*] csr_wvalid csr_bready csr_araddr[*] csr_arvalid csr_rready csr_rst_n}]
+set csr_outputs [get_ports {csr_awready csr_wready csr_bresp[*] csr_bvalid csr_arready csr_rdata[*] csr_rresp[*] csr_rvalid}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $csr_inputs $port] < 0} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[lsearch -exact $csr_outputs $port] < 0} { lappend outputs $port }
+}
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 4000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -max 4000 $outputs
+set_output_delay {*}$core -min 0 $outputs
+set_input_delay {*}$csr -max 4000 $csr_inputs
+set_input_delay {*}$csr -min 0 $csr_inputs
+set_output_delay {*}$csr -max 4000 $csr_outputs
+set_output_delay {*}$csr -min 0 $csr_outputs
