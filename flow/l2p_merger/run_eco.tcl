@@ -28,9 +28,14 @@ report_corner_figures 5_4_eco_before $stage_start
 set before [instance_masters]
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+# Hold: mend_hold first, which sizes each delay cell against the slow
+# corner's delay within the pin's setup slack, and the resizer after it
+# for what is left. In the other order the resizer put 39 HB4xp67 and 4
+# BUFx2 on the scan-enable tree, one on its trunk, which left setup at
+# -138.6 ps at SS on extraction against -41.0 ps before (run merger-18).
 unset_dont_use [get_lib_cells $eco_delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 mend_hold $eco_hold_margin $hold_mend_cells $hold_slow_factor placement
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $eco_delay_cells]
 
 # legalize the new and resized cells alone
