@@ -12,7 +12,7 @@ Each row names the run that covers it. Bench runs are selected with
 ``make model``. A row is closed when its run passes, and the result is
 recorded with the runs. Every bench run named below passes on commit
 d5eb5ac, and both Murphi models pass. R9 stays open: the top's IR analysis
-(run top-14) reads over the top's share. R11 is covered by the first-synthesis record.
+(run top-16) reads over the top's share. R11 is covered by the first-synthesis record.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +106,8 @@ d5eb5ac, and both Murphi models pass. R9 stays open: the top's IR analysis
      - serious
      - Each bump feeds the grid over the 16 um of M9 strap under its pad.
      - signoff ``ir`` at the top with the project's feed points: open.
-       Run top-14 reads 6.12% on VDD and 7.32% on VSS (top-11: 6.08%
-       and 7.26%), worst at the one point near the merger's centre where
+       Run top-16's whole sign-off run reads 6.12% on VDD and 7.32% on
+       VSS (top-14 the same; top-11: 6.08% and 7.26%), worst at the one point near the merger's centre where
        the analysis puts the merger's whole current
    * - R10
      - Event counters clocked by ``csr_clk`` missed every core event between

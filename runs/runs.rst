@@ -462,3 +462,33 @@ record of each run that decided something is named in the last column.
      - 3 after round 23 (router)
      - 4,885 (ECO stage)
      - clock_nets
+   * - merger-18
+     - ``l2p_merger``
+     - final stage on merger-17's ECO database (not adopted; sign-off not run)
+     - -138.6 (final stage, SS)
+     - -91,802.5 (final stage)
+     - -30.1 at FF (final stage)
+     - 0
+     - 3 after round 23 (router)
+     - 4,885 (ECO stage)
+     - whole_top
+   * - merger-19
+     - ``l2p_merger``
+     - ECO stage with hold mended before the resizer's repair, on merger-15's route database (final stage not run)
+     - +1.5 (ECO stage, global-route estimates)
+     - 0.0 (ECO stage, global-route estimates)
+     - -39.9 at FF (ECO stage, global-route estimates)
+     - 0
+     - 1 after round 23 (router)
+     - 4,793 (ECO stage)
+     - whole_top
+   * - top-16
+     - ``l2p_top``
+     - GDS after two bounded rounds of detailed routing, on the bank-15 and merger-15 final views with input slew limits; whole sign-off run in both modes (SIGNOFF OPEN on its pending rows)
+     - -116.5 (sign-off, func SS)
+     - -19,836.6 (final stage)
+     - -7.1 at SS, -6.2 at FF (sign-off, both modes)
+     - 0
+     - 22,652 after round 1 (router); 21,724 (sign-off checker); 2,690 DRC markers in 217 windows
+     - 6,072 (sign-off)
+     - whole_top

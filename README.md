@@ -19,15 +19,14 @@ GDS and a whole sign-off run in both modes from its route database,
 which ends SIGNOFF OPEN: 24 checks pass, among them DRC, LVS,
 parasitics and IR drop, and routing (1 marker), slack and slew stay open
 on their pending rows. Its ECO stage now reroutes from a fresh global
-route (run merger-16, see the open items). The top now routes its clock
-as clock nets, which keeps the partitions' clock pins within 21 ps of its
-registers, and repairs hold with delay cells sized to each miss (run
-top-14). It has been taken through two bounded rounds of detailed
-routing (22,703 markers), its final stage and GDS, and a sign-off run of
-its layout, timing, power and bench checks, in which 15 checks pass and
-the others run are open on their pending rows; a run of its LVS alone
-fails only on the route's 718 shorts, and its DRC has not been run. The
-design is not signed off. The RTL is frozen at
+route (run merger-16, see the open items). The top, rebuilt from the
+partitions' views with their input slew limits, has been taken through
+two bounded rounds of detailed routing (22,652 markers), its final stage
+and GDS, and a whole sign-off run in both modes, DRC and LVS included
+(run top-16), which ends SIGNOFF OPEN: 21 checks pass and routing, DRC,
+LVS, slack, clocks, electrical, IR drop and levels are open on their
+pending rows, most of them from the unfinished route in the centre
+column. The design is not signed off. The RTL is frozen at
 commit 49f5571. The figures below are from the runs and commits named in
 the table.
 
@@ -40,8 +39,8 @@ only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -8.0 ps (sign-off, 1 output port); merger -43.2 ps (sign-off, route database without ECO, 86 endpoints); top -125.8 ps (sign-off of layout and timing checks, two-round route, 539 endpoints) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
-| Hold at FF | slack >= 0 | bank -2.6 ps (sign-off, 14 endpoints); merger -21.2 ps (sign-off, 939 endpoints); top -7.6 ps (sign-off, 21 endpoints; scan_shift -155.0 ps at SS on the CSR inputs) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank -8.0 ps (sign-off, 1 output port); merger -43.2 ps (sign-off, route database without ECO, 86 endpoints); top -116.5 ps (whole sign-off run, two-round route, 504 endpoints) | bank-13, merger-15, top-16 | 03c7465, b6d7235, b307b66 |
+| Hold at FF | slack >= 0 | bank -2.6 ps (sign-off, 14 endpoints); merger -21.2 ps (sign-off, 939 endpoints); top -6.2 ps (whole sign-off run, 28 endpoints; -7.1 ps at SS; the same in scan_shift) | bank-13, merger-15, top-16 | 03c7465, b6d7235, b307b66 |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | sign-off goals, bench `+test=workload` | 33f4208 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000 | sign-off goals, bench `+test=workload` | 33f4208 |
 | Line and branch coverage | 90% | 100% and 100% at every level (top in CI; bank and merger in their sign-off runs) | coverage, bank-10 and merger-15 sign-off | 8fd5cd9, b6d7235 |
@@ -50,9 +49,9 @@ only.
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger), east arm 9.72 um | top-6 | 1670dec |
 | Outline | about 1.2:1 | 348.6 x 302.4 um, 1.15:1 | top-6 | 1670dec |
-| Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.35%, top 6.12% VDD and 7.32% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-15, top-14 | 91e2b7d, b6d7235, 73845f4 |
-| Detailed route | 0 markers | bank 0; merger 1 (router; 0 in the sign-off's DRC windows); top 22,703 after two rounds (bounded; 21,993 by the sign-off's checker) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
-| Power in the workload | no limit set | bank 23.9 mW, merger 18.9 mW, top 132.6 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-15, top-14 | 03c7465, b6d7235, 73845f4 |
+| Static IR drop | top 2%, partitions 1% | bank 0.30%, merger 0.35%, top 6.12% VDD and 7.32% VSS at the merger's lumped current point (sign-off, estimates on the SRAM abstracts) | bank-10, merger-15, top-16 | 91e2b7d, b6d7235, b307b66 |
+| Detailed route | 0 markers | bank 0; merger 1 (router; 0 in the sign-off's DRC windows); top 22,652 after two rounds (bounded; 21,724 by the sign-off's checker; DRC 2,690 markers in 217 of 1,085 windows) | bank-13, merger-15, top-16 | 03c7465, b6d7235, b307b66 |
+| Power in the workload | no limit set | bank 23.9 mW, merger 18.9 mW, top 132.6 mW with every partition (sign-off, estimates on the SRAMs' typical views) | bank-13, merger-15, top-16 | 03c7465, b6d7235, b307b66 |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 25,166, merger 18,972, top 25,529 | bank-9, merger-7, top-5 | 2c6154e, 83fdf30 |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
 
@@ -90,20 +89,20 @@ Closed:
   and 17 of 20 in control), IR drop (0.35%) and power (18.9 mW), and the
   record of its figures is renewed. The summary and the worst paths are
   in `runs/excerpts/`, and `runs/route_relief.rst` has the run.
-- The top through a final database and GDS (run top-14, two bounded
-  rounds of detailed routing, on the bank-15 and merger-15 final views,
-  commit 73845f4) and a sign-off run of its layout, timing, power and
-  bench checks: 15 pass, among them structure, crossings, macros,
-  placement, grid, parasitics, corners, sdc, constrained, exceptions,
-  power, rtl and the bench. The global route stage reads the constraints
-  before routing, so that the router treats the clock as clock nets: the
-  partitions' clock pins now sit within 21 ps of the top registers' mean
-  at SS, against up to 74 ps in run top-13. `runs/clock_nets.rst` has
-  the runs. Equivalence and gate-level simulation pass at the top in a
-  run of their own on top-11 (commit a7014bc) and were not run again on
-  top-14. On top-14's final database the scan shift simulation passes in
-  Verilator and Icarus through all 56 chains, and its SLVT share (11.3%)
-  and channels pass `make targets`; `make handoff` last ran on top-11's.
+- The top through a final database and GDS (run top-16, two bounded
+  rounds of detailed routing, on the bank-15 and merger-15 final views
+  with the views' input slew limits) and a whole sign-off run in both
+  modes (commit b307b66), which ends SIGNOFF OPEN: 21 checks pass, among
+  them structure, crossings, macros, equivalence, gate-level simulation,
+  the bench, coverage, mutants, power, sdc, constrained and exceptions,
+  and its figures are recorded. The global route stage reads the
+  constraints before routing, so that the router treats the clock as
+  clock nets, and the partitions' clock pins sit within 24 ps of the top
+  registers' mean at SS. `runs/whole_top.rst` and `runs/clock_nets.rst`
+  have the runs; the summary and the worst paths are in `runs/excerpts/`.
+  On top-14's final database the scan shift simulation passes through
+  all 56 chains, and `make targets` passes; `make handoff` last ran on
+  top-11's.
 - The scan shift simulation (`make scan-shift-sim`) passes on the final
   databases of every level. The four-state reset simulation
   (`make four-state-reset`) passes. Flat timing (`make flat-timing`) runs
@@ -116,29 +115,20 @@ Closed:
   `make top-views-l2p_top`.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The top has no clean route. Run top-14 routes globally without
-  overflow (setup -5.5 ps at SS), and two bounded rounds of detailed
-  routing leave 22,703 markers (top-13: 23,807). The north end of the
-  centre column fell from 8,431 to 4,732 markers, with 1,599 hold cells
-  there against 2,342 buffers; about half of the markers now lie in the
-  column between y 75 and 150 um, where the arms cross it, which was not
-  traced. The pass-through inputs still need about 60 ps of hold at FF,
-  mostly the 5% derates on the clock latency that the port budget's
-  reference register and the capturing register do not share (the
-  top registers' mean arrival is 631 ps at SS on the final stage). Its
-  sign-off run (top-14) is open on routing (4,812 shorts), slack (func
-  setup -125.8 ps on 539 endpoints, hold -7.6 ps; scan_shift hold
-  -155.0 ps on the CSR inputs, whose registers are clocked through the
-  CSR gate's cloned tree), clocks (clock slew at TT on 62 pins),
-  electrical (48 pins over the slew limit), IR drop (6.12% and 7.32% at
-  the single point where the analysis puts the merger's whole current)
-  and levels. A full global route of every net can still take the clock
-  net to the east branch round the full east arm (119 to 131 ps late in
-  one try), so the incremental routes after repair are allowed to end
-  with up to 10 congested gcells rather than route everything again;
-  0 were left in the committed run. `runs/clock_nets.rst`,
-  `runs/route_relief.rst`, `runs/row_pins.rst` and `runs/routability.rst`
-  have the figures.
+- The top has no clean route. Run top-16 routes globally without
+  overflow (setup -16.8 ps at SS), and two bounded rounds of detailed
+  routing leave 22,652 markers, half of them in the centre column
+  between y 75 and 150 um, where the arms cross it, and a fifth at its
+  north end. The column is the plan's minimum of 30 um; widening it or
+  spreading its cells has not been tried. Its whole sign-off run is open
+  on routing (21,724 markers, 5,160 shorts), DRC (2,690 markers in 15
+  rules, 2,001 of them in the column), LVS (645 shorts; no net open),
+  slack (func setup -116.5 ps on 504 endpoints, hold -7.1 ps at SS and
+  -6.2 ps at FF), clocks (clock slew at TT on 71 pins), electrical (44
+  pins over the slew limit), IR drop (6.12% and 7.32% at the single point
+  where the analysis puts the merger's whole current) and levels.
+  `runs/whole_top.rst`, `runs/clock_nets.rst`, `runs/route_relief.rst`,
+  `runs/row_pins.rst` and `runs/routability.rst` have the figures.
 - The merger's timing and one marker. Finished from its route database,
   the merger misses setup by 43.2 ps at SS (86 endpoints, bank row inputs
   into `load_data`), output setup by 18.1 ps (4 ports), hold by 21.2 ps
@@ -157,31 +147,28 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   detailed route held 3 markers from round 16 to round 46, after which
   round 47 ran on one worker for over an hour, and the run was stopped
   without a database. With the detailed route bounded to 24 rounds, run
-  merger-17 ended in 77 minutes with 3 markers and a database; on its
-  global-route estimates it reads setup -97.5 ps and hold -28.0 ps, not
-  yet checked by extraction, and its final stage and sign-off run have
-  not been run. The route database's remaining marker is a metal spacing
-  between a read-data wire and the north SRAM at its pin edge.
+  merger-17 ended in 77 minutes with 3 markers and a database, but its
+  final stage (run merger-18) read setup -138.6 ps, since the resizer's
+  hold repair had put delay cells on the scan-enable tree, so that
+  database is not used. The ECO stage now mends hold first with cells
+  sized against the slow corner (commit ac397eb): run merger-19 ended
+  with 1 marker, setup +1.5 ps and hold -39.9 ps on global-route
+  estimates; its final stage and sign-off run have not been run, and the
+  merger is still finished from its route database, whose remaining
+  marker is a metal spacing between a read-data wire and the north SRAM
+  at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
   14 endpoints by up to 2.6 ps, and slew on 4 pins by up to 33 ps.
-- The partitions' timing views now limit the slew at their input pins
-  to 320 ps (commit after top-14), so the top's figures above come from
-  views without that limit. Trial top-15x takes the change through
-  global route (setup -16.8 ps, 0 overflow, 1,406 more buffers at
-  placement); it has not been routed in detail, and the top needs a run
-  from its views on it.
-- Flat timing across the routed levels (top-14, bank-15, merger-15)
-  misses setup by 344.1 ps (func SS, a scan input into the merger over an
-  unbuffered top wire: the partitions' timing views set no slew limit on
-  their input pins), hold by 8.1 ps (func FF) and, in the shift mode,
-  hold by 481.0 ps (SS) from the CSR registers, whose clock the flat
-  session starts at the CSR gate with no latency (not investigated).
-- The top's LVS (`signoff run signoff/l2p_top.toml --only lvs`, 14
-  minutes on top-14's GDS) fails only on 718 shorts from the unfinished
-  route, VDD to VSS among them; no net is open, and the ports, wells,
-  devices and the GDS against the database pass. The top's DRC needs
-  about six hours in the sign-off command's windows (12 of 217 windows in
-  35 minutes at 3 jobs on top-11's GDS) and has no result yet.
+- Flat timing across the routed levels (top-16, bank-15, merger-15)
+  misses setup by 116.5 ps (func SS, the top's own worst path) and hold
+  by 12.3 ps (SS) and 10.1 ps (FF). In the shift mode 9,587 endpoints
+  have no clock, since OpenSTA passes no edge through a clock gate whose
+  test enable is held at 1, and the check fails on them; hold misses by
+  471.1 ps (SS) from the CSR registers, whose clock the flat session
+  starts at the CSR gate with no latency (not investigated).
+- `make check-sdc-l2p_top` fails in the shift mode on the placed
+  database with 2,864 unconstrained endpoints, the same cause (registers
+  behind the top's clock gates).
 - The bank's and the merger's stage scripts repeat each other and should
   become one script with the level as a parameter.
 
