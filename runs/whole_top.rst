@@ -132,6 +132,11 @@ hold still comes from the CSR registers into the front end, where the
 flat session starts csr_clk at the gate's output with no latency; this
 was not investigated further.
 
+On top-16's final database ``make scan-shift-sim-l2p_top`` passes in
+Verilator and in Icarus with four states through all 56 chains (longest
+548 flops, 676 shift cycles), and ``make targets-l2p_top`` passes (SLVT
+10.9%, 4,331 of 39,745 cells; channels 8.21 and 9.72 um).
+
 What the run leaves open is the route: two bounded rounds leave the
 centre column's markers, and the shorts make the LVS, DRC and part of
 the timing figures those of an unfinished layout. The column is 30 um

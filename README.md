@@ -45,7 +45,7 @@ only.
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000 | sign-off goals, bench `+test=workload` | 33f4208 |
 | Line and branch coverage | 90% | 100% and 100% at every level (top in CI; bank and merger in their sign-off runs) | coverage, bank-10 and merger-15 sign-off | 8fd5cd9, b6d7235 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; bank 26 of 30 and 17 of 20; merger 29 of 30 and 17 of 20 | top mutants, bank-13 sign-off, merger mutants check | 8fd5cd9, 03c7465 |
-| SLVT share per level | at most 28% | bank 20.6%, merger 5.0%, top 11.3% (final databases, `make targets`) | bank-10, merger-11, top-14 | 8e0bff6, 91e2b7d, 73845f4 |
+| SLVT share per level | at most 28% | bank 20.6%, merger 5.0%, top 10.9% (final databases, `make targets`) | bank-10, merger-11, top-16 | 8e0bff6, 91e2b7d, b307b66 |
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger), east arm 9.72 um | top-6 | 1670dec |
 | Outline | about 1.2:1 | 348.6 x 302.4 um, 1.15:1 | top-6 | 1670dec |
@@ -100,9 +100,9 @@ Closed:
   clock nets, and the partitions' clock pins sit within 24 ps of the top
   registers' mean at SS. `runs/whole_top.rst` and `runs/clock_nets.rst`
   have the runs; the summary and the worst paths are in `runs/excerpts/`.
-  On top-14's final database the scan shift simulation passes through
-  all 56 chains, and `make targets` passes; `make handoff` last ran on
-  top-11's.
+  On top-16's final database the scan shift simulation passes in
+  Verilator and Icarus through all 56 chains, and `make targets` passes
+  (SLVT 10.9%, channels); `make handoff` last ran on top-11's.
 - The scan shift simulation (`make scan-shift-sim`) passes on the final
   databases of every level. The four-state reset simulation
   (`make four-state-reset`) passes. Flat timing (`make flat-timing`) runs
