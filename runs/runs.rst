@@ -474,13 +474,13 @@ record of each run that decided something is named in the last column.
      - whole_top
    * - merger-19
      - ``l2p_merger``
-     - ECO stage with hold mended before the resizer's repair, on merger-15's route database (final stage not run)
-     - +1.5 (ECO stage, global-route estimates)
-     - 0.0 (ECO stage, global-route estimates)
-     - -39.9 at FF (ECO stage, global-route estimates)
+     - ECO stage with hold mended before the resizer's repair, on merger-15's route database; final stage, GDS and a whole sign-off run (SIGNOFF FAIL on one clock slew pin and the record; not adopted)
+     - -38.9 (sign-off, func SS)
+     - -86.3 (final stage)
+     - -25.8 at FF (sign-off, func)
      - 0
-     - 1 after round 23 (router)
-     - 4,793 (ECO stage)
+     - 1 after round 23 (router); 1 (sign-off checker); DRC pass
+     - 4,727 (sign-off)
      - whole_top
    * - top-16
      - ``l2p_top``

@@ -56,9 +56,32 @@ the same 1,147 input pins were left for their setup slack, the worst
 with 1 marker. On its global-route estimates the stage reads setup
 +1.5 ps (TNS 0) at SS and hold -39.9 ps at FF, against -97.5 ps and
 -28.0 ps for merger-17. The hold figure is worse and was not traced.
-Its final stage and a sign-off run were not run in this session, since
-the top's whole run (below) read the merger's final files at the time;
-the merger stays finished from its route database.
+
+After the top's whole run (below), the merger was finished from this
+database (``make gds-l2p_merger
+l2p_merger_ROUTED=build/l2p_merger/5_4_eco.odb``) and run through a
+whole sign-off run of its own (``--out build/signoff/merger19``, not
+recorded). Against merger-15 on the route database::
+
+                                merger-15 (route)   merger-19 (ECO)
+    final stage setup at SS        -41.0 ps            -32.1 ps
+    sign-off func setup at SS      -43.2 ps (86)       -38.9 ps (9 endpoints)
+    sign-off func output setup     -18.1 ps (4)        met
+    sign-off func hold at FF       -21.2 ps (939)      -25.8 ps (1,023)
+    sign-off shift setup at SS    -253.1 ps           -249.0 ps
+    slew over 320 ps at SS          102 pins            31 pins
+    routing markers                  1                   1 (M2, SRAM pin edge)
+    clock slew at TT                met                 65.7 ps on 1 pin
+
+DRC, LVS, IR drop, equivalence, gate-level simulation, the bench,
+coverage and mutants pass on it as on merger-15. Its verdict is SIGNOFF
+FAIL, on the clock slew pin, which has no pending row, and on the
+record, whose cell area (4,726.7 um2) and wire length moved past their
+recorded figures. The hold misses are the bank row inputs into
+``load_data`` that no delay cell fits within their setup slack, as
+before. The ECO database is not adopted in this session, since the top
+would then need its views and its run again; the merger's final files
+were put back to merger-15's, on which the top's whole run was made.
 
 Top-16: rebuilt from the views with input slew limits
 -----------------------------------------------------

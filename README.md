@@ -152,9 +152,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   hold repair had put delay cells on the scan-enable tree, so that
   database is not used. The ECO stage now mends hold first with cells
   sized against the slow corner (commit ac397eb): run merger-19 ended
-  with 1 marker, setup +1.5 ps and hold -39.9 ps on global-route
-  estimates; its final stage and sign-off run have not been run, and the
-  merger is still finished from its route database, whose remaining
+  with 1 marker, and its own sign-off run reads func setup -38.9 ps (9
+  endpoints), hold -25.8 ps at FF (1,023), 31 slew pins, and one clock
+  pin at 65.7 ps of slew at TT, which fails its clocks check. It is not
+  adopted yet, since the top would need a run on its views; the merger
+  is still finished from its route database, whose remaining
   marker is a metal spacing between a read-data wire and the north SRAM
   at its pin edge.
 - The bank's whole run misses output setup on one port by 8.0 ps, hold on
