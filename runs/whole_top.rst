@@ -48,8 +48,7 @@ Merger-19: the ECO stage with hold mended first
 -----------------------------------------------
 
 The ECO stage now runs ``mend_hold`` before the resizer's hold repair
-(commit ac397eb). Run merger-19 (``make eco-l2p_merger``, from 08:58 to
-11:20) put 2,384 delay cells in three rounds of ``mend_hold`` (2,337,
+(commit ac397eb). Run merger-19 (``make eco-l2p_merger``, 66 minutes) put 2,384 delay cells in three rounds of ``mend_hold`` (2,337,
 43 and 4), and the resizer then put 5 hold buffers and resized 3 cells;
 the same 1,147 input pins were left for their setup slack, the worst
 ``load_data[230]`` at -19.7 ps. Its detailed route ended after round 23
