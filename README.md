@@ -184,7 +184,7 @@ and the top, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 13 to 25 minutes on 15 cores (968 s from a clean clone with an empty HOME beside a 7-thread ECO route, commit 65e0437) |
+| `make ci` | everything CI runs, in about 13 to 25 minutes on 15 cores (913 s from a clean clone with an empty HOME, commit 24ec9a8) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
