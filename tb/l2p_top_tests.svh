@@ -1301,6 +1301,7 @@
     end
     set_threshold(2);
     note($sformatf("one-cycle core resets at %0d points of a merge's start", first_read));
+    fork case_short_reset(); join
 
     // Resume traffic
     random_traffic(400, pool, misses, 40, 30, 15, 12, 3);
@@ -1687,6 +1688,7 @@
     note("active row kept through a threshold merge");
 
     fork case_crowded_park(); join
+    fork case_lone_park(); join
     finish_run(1);
   endtask
 
@@ -2843,6 +2845,69 @@
   endtask
 
   // ------------------------------------------------------------------
+  // A parked insert after the last merge
+
+  // One insert per bank is parked on a bucket that is then merged alone.
+  // Merges are paused again while that merge runs, so its retire is the last
+  // merge traffic the banks see. Without the pause the merger reads the same
+  // bucket again right after the retire, because the banks still offer it
+  // for a few cycles. The parked insert must land on the freed row by itself,
+  // and lookups on its bucket, which wait for it, must then hit.
+  task automatic case_lone_park();
+    bit [21:0] page;
+    bit [31:0] parked_lba;
+    bit [31:0] parked_lbas[$];
+    bit [31:0] merged;
+    longint lookup_ids[$];
+
+    note("case lone_park: a parked insert lands with no merge after the one that freed its row");
+    page = 22'h015000 + 22'($urandom_range(4095));
+    flush_all(1);
+    set_pause(1);
+    clear_counters();
+
+    // Fill one bucket of every bank to its last entry
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int n = 0; n < 4 * model.runs; n++) begin
+        void'(update(lba_at(bank, 36, page + 22'(n / 4), n % 4)));
+      end
+    end
+    wait_quiet();
+
+    // Park one insert per bank
+    for (int bank = 0; bank < 4; bank++) begin
+      parked_lba = lba_at(bank, 36, page + 22'(model.runs), bank);
+      if (!model.would_park(parked_lba)) begin
+        fail("bench: the bucket should be out of rows");
+      end
+      parked_lbas.push_back(parked_lba);
+      void'(update(parked_lba));
+    end
+    wait_quiet();
+    expect_reg(REG_CNT_PARK, 32'd4, "one insert parked in every bank");
+
+    // Merge the bucket with merges paused behind it, then look up the parked LBAs
+    reg_read(REG_CNT_MERGED, merged);
+    set_pause(0);
+    wait_status(STATUS_MERGE_BUSY, 1, 2000, "start of the merge of the bucket that holds the parked inserts");
+    set_pause(1);
+    wait_merged(merged + 1, 20000, "merge of the bucket that holds the parked inserts");
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "end of that merge");
+    cycles(200);
+    foreach (parked_lbas[i]) begin
+      lookup_ids.push_back(lookup(parked_lbas[i]));
+    end
+    foreach (lookup_ids[i]) begin
+      expect_answer(lookup_ids[i], ST_HIT, $sformatf("lookup of parked LBA %08h after its bucket was merged", parked_lbas[i]));
+    end
+
+    // Flush the landed inserts into DRAM
+    flush_all(1);
+    expect_in_dram(parked_lbas, "parked insert after the flush");
+    note("case lone_park done");
+  endtask
+
+  // ------------------------------------------------------------------
   // Joint reset under traffic, with a register response waiting
 
   task automatic case_joint_reset();
@@ -3104,6 +3169,46 @@
     note("case abutting_resets done");
   endtask
 
+  // ------------------------------------------------------------------
+  // req_ready through short core resets
+
+  // The front end comes out of a short core reset before the banks have
+  // closed their request ports, so req_ready then depends on each bank
+  // closing its port at the first edge of its own reset. Edges are counted
+  // from the one that first samples rst_n low. A reset of one edge ends in
+  // the front end at the edge where it starts in the banks, so req_ready
+  // can be high for that one cycle, and that length is not checked here.
+  task automatic case_short_reset();
+    int ready_edges;
+
+    note("case short_reset: req_ready low through the row clearing after core resets of two and three edges");
+    for (int length = 2; length <= 3; length++) begin
+      wait_quiet();
+      wait_dram_quiet();
+
+      // Hold rst_n low for the chosen edges and watch req_ready after each edge
+      @(negedge clk);
+      rst_n = 0;
+      for (int edge_count = 0; edge_count <= length + 64; edge_count++) begin
+        @(negedge clk);
+        if (edge_count == length - 1) begin
+          rst_n = 1;
+          reset_cycle = bench_log_pkg::cycle;
+        end
+        if (edge_count >= 1 && req_ready) begin
+          fail($sformatf("req_ready high after edge %0d of a core reset of %0d edges, while the banks clear their rows",
+                         edge_count, length));
+        end
+      end
+
+      // Wait for the banks to open again
+      ready_after_release(ready_edges);
+      note($sformatf("core reset of %0d edges: req_ready rose after edge %0d", length, length + 65 + ready_edges));
+      resync_after_reset();
+    end
+    note("case short_reset done");
+  endtask
+
   // Run one case alone
   task automatic run_case(string name);
     cycle_limit = 250000;
@@ -3120,6 +3225,8 @@
       "crowded_park": fork case_crowded_park(); join
       "held_aside": fork case_held_aside(); join
       "run_rotation": fork case_run_rotation(); join
+      "lone_park": fork case_lone_park(); join
+      "short_reset": fork case_short_reset(); join
       "power_on": fork case_power_on(); join
       "abutting_resets": begin
         fork case_power_on(); join
