@@ -59,7 +59,10 @@ partitions and the top have not been laid out again on that RTL.
        finds no empty row is parked in a one-entry buffer that the ordering
        check covers.
      - ``+test=park`` (prints the deltas held per bank at the first park),
-       ``+test=model_traces``, ``model/murphi/bank_pipeline.m``
+       ``+test=threshold``, case ``lone_park`` (a parked insert whose
+       bucket is merged with merges paused behind it lands on its own, and
+       lookups on its bucket hit), ``+test=model_traces``,
+       ``model/murphi/bank_pipeline.m``
    * - R4
      - Staging buffer A writes page P for one bucket while buffer B reads P
        for another. A DRAM that serves reads first returns P without the
