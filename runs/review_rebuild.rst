@@ -114,8 +114,9 @@ survivor ``clear_row[3]`` inverted only changes the order in which rows
 are cleared after reset, which no port shows, though the prover did not
 settle it in its minute. The control survivors ``stage7_valid`` stuck at
 1 in the response slot logic, ``reset_n`` stuck at 1 in the reset of
-``open``, and the parked insert's side request stuck at 0 have no test
-yet.
+``open``, and the parked insert's side request stuck at 0 had no test in
+that rerun. The cases ``short_reset`` and ``lone_park`` later caught the
+last two, and ``runs/mutants.rst`` gives that check.
 
 Merger-20
 ---------

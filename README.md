@@ -40,7 +40,7 @@ views are typical only.
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000, also while merging | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-16, merger-20 | 73a9e7e, 5ae5869, 9f516f9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 50 of 50 with `probe_alias` (49 of 50 in the CI rehearsal before it); bank 29 of 30 and 17 of 20 (25 of 30 in its whole run, before three new cases); merger passes | top mutant check, CI rehearsal, bank-16 function rerun, merger-20 | c7fe364, 73a9e7e, c03231d, 9f516f9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 50 of 50 with `probe_alias` (49 of 50 in the CI rehearsal before it); bank 29 of 30 and 19 of 20 with `lone_park` and `short_reset` (17 of 20 before them, 25 of 30 in its whole run); merger passes | top mutant check, CI rehearsal, bank function check `mut_bank`, merger-20 | c7fe364, 73a9e7e, 406325b, 9f516f9 |
 | SLVT share per level | at most 28% | bank 21.6%, merger 5.1% (final databases, `make targets-LEVEL`); top 10.9% on the old RTL | bank-16, merger-20, top-16 | a9d7e65, 0332ef2, b307b66 |
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger) in the CI floorplan check | CI rehearsal | 73a9e7e |
@@ -89,12 +89,14 @@ Closed:
   the project's own checks and their bad-input cases, as before.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- Bank mutant survivors: 29 of 30 and 17 of 20 pass the bars, but four
-  survive. The row clearing order after reset (`clear_row[3]` inverted)
-  changes nothing at the ports, which the prover did not settle within
-  its minute. Three control survivors (`stage7_valid` in the response
-  slot, the reset of `open`, and the parked insert's side request) have
-  no test yet (`runs/excerpts/l2p_bank_signoff.txt`).
+- Bank mutant survivors: 29 of 30 and 19 of 20 pass the bars, and two
+  survive that no test at the top's ports can catch. The row clearing
+  order after reset (`clear_row[3]` inverted) changes nothing at the
+  ports, and `xb_rsp_slot` loaded without a response is never used by
+  the top (`runs/mutants.rst`).
+- A core reset that is low at a single edge leaves `req_ready` high for
+  one cycle while the banks enter their reset, against the interface's
+  rule that it stays low until the banks are done (`runs/mutants.rst`).
 - Bank hold: -1.3 ps at FF on `mg_retire_count[1]` and `[2]`, whose
   capture register is clocked 28 ps after the budget's reference register
   and whose 16 to 22 ps of setup slack takes no delay cell.
