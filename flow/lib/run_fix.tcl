@@ -45,6 +45,14 @@ foreach entry $late_before {
   lappend swaps {*}[size_path [lindex $entry 0] max $fix_setup_margin $fix_hold_margin $fix_free_masters]
 }
 
+# Size the drivers of nets whose pins are over their slew limits, where a
+# level sets the limits at the slow corner in ps.
+foreach {variable clock} {fix_slew_limit 0 fix_clock_slew_limit 1} {
+  if {[info exists $variable]} {
+    lappend swaps {*}[size_slew_drivers [set $variable] $clock $fix_free_masters]
+  }
+}
+
 # Put delay cells at the early data pins. The HB cells are freed for
 # this alone, because their weak drive suits nothing else.
 unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -68,11 +76,25 @@ global_connect
 # Destroy the wires of the nets on changed cells and route them again
 # along the incremental global route. Every other wire stays.
 set nets [instance_nets $changed]
+if {[info exists fix_neighbour_margin]} {
+  set nets [lsort -unique [concat $nets [neighbour_nets $changed $fix_neighbour_margin]]]
+}
 set destroyed [destroy_wires $nets]
 puts "Fix routing: wires of $destroyed of [llength $nets] touched nets destroyed"
 global_route -end_incremental -congestion_report_file $out/reports/5_5_fix_congestion.rpt
-detailed_route -output_drc $out/reports/5_5_fix_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  {*}$detailed_route_options
+
+# If a pin that the changes left without an access point stops the
+# router, route every net again along its guides.
+if {[catch {detailed_route -output_drc $out/reports/5_5_fix_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+      {*}$detailed_route_options} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "Fix routing stopped on $message, every net is routed again"
+  unroute_all
+  detailed_route -output_drc $out/reports/5_5_fix_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    {*}$detailed_route_options
+}
 set markers [require_clean_route $out/reports/5_5_fix_drc.rpt]
 check_supply
 
