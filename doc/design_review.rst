@@ -136,6 +136,15 @@ partitions and the top have not been laid out again on that RTL.
        synthesized areas, and the macro count follows ``RUNS``.
      - first synthesis record in ``runs/`` (cells of each level against the
        estimate, and the chosen ``RUNS``)
+   * - R12
+     - A core reset sampled low at a single ``clk`` edge releases the front
+       end at the edge at which the banks enter their reset. The front end
+       sees their ports still open, and ``req_ready`` is high for one cycle.
+     - minor
+     - The interface requires ``rst_n`` low on at least two ``clk`` edges,
+       as it does for ``csr_rst_n``. The RTL is unchanged.
+     - case ``short_reset`` (two and three edges, ``req_ready`` checked
+       after every edge)
    * - M1
      - A full threshold larger than what a bank could seal never started a
        merge.

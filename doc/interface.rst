@@ -74,6 +74,11 @@ Reset behaviour
        ``csr_clk`` has no further edges and ``csr_phase`` stays low. Every
        ``csr_*ready`` and ``csr_*valid`` output is held low.
 
+``rst_n`` must be sampled low on at least two ``clk`` edges. After a
+shorter pulse the front end leaves its reset at the edge at which the banks
+enter theirs, and ``req_ready`` can be high for one cycle before the banks
+close their ports.
+
 ``rst_n`` is registered at its pin and again at the pins of each partition.
 A core reset therefore acts in the front end two ``clk`` edges, and in the
 banks and the merger three edges, after the first edge that samples

@@ -335,6 +335,6 @@ then leaves its reset at the edge at which the banks enter theirs, so it
 samples ``xb_req_open`` before the banks close it, and ``req_ready`` is
 high for one cycle on the real RTL. A scratch run of ``short_reset`` with a
 length of one edge failed with ``req_ready high after edge 2 of a core
-reset of 1 edges, while the banks clear their rows``. The interface says
-that ``req_ready`` stays low until all banks are done, and this one cycle
-stays open against it.
+reset of 1 edges, while the banks clear their rows``. The interface now
+requires ``rst_n`` low on at least two edges, as for ``csr_rst_n``, and the
+review table lists the case as R12.

@@ -95,8 +95,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   ports, and `xb_rsp_slot` loaded without a response is never used by
   the top (`runs/mutants.rst`).
 - A core reset that is low at a single edge leaves `req_ready` high for
-  one cycle while the banks enter their reset, against the interface's
-  rule that it stays low until the banks are done (`runs/mutants.rst`).
+  one cycle while the banks enter their reset. The interface now requires
+  `rst_n` low on at least two edges, as for `csr_rst_n` (review case R12).
 - Bank hold: -1.3 ps at FF on `mg_retire_count[1]` and `[2]`, whose
   capture register is clocked 28 ps after the budget's reference register
   and whose 16 to 22 ps of setup slack takes no delay cell.
