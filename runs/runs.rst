@@ -542,6 +542,16 @@ record of each run that decided something is named in the last column.
      - 0
      - 4,372.7 (sign-off)
      - review_rebuild
+   * - bank-17
+     - ``l2p_bank``
+     - bank-16's ECO database through the fix stage again, with delay cells on the early path's own input pins, whole sign-off (SIGNOFF PASS)
+     - +3.1 (sign-off)
+     - 0 (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 4,373.7 (sign-off)
+     - hold_closure
    * - merger-20
      - ``l2p_merger``
      - rebuilt on the review-case RTL with the input register leaves balanced to the mean, GDS from the route database (the ECO stage stalled at 70 markers and was stopped), whole sign-off (SIGNOFF FAIL on clocks, slack and slew open)

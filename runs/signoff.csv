@@ -4,18 +4,18 @@ l2p_bank,bench_deltas_held_at_first_park,1470
 l2p_bank,bench_hit_latency_cycles,11
 l2p_bank,bench_hit_requests_per_kcycle,1000
 l2p_bank,bench_hit_requests_per_kcycle_merging,1000
-l2p_bank,cell_area_um2,4372.73
+l2p_bank,cell_area_um2,4373.74
 l2p_bank,core_area_um2,16020.7
 l2p_bank,die_area_um2,17133
 l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
-l2p_bank,hold_slack_ns,-0.001286
+l2p_bank,hold_slack_ns,0.005825
 l2p_bank,period_ns,1.111
 l2p_bank,power_mw,24.0971
-l2p_bank,setup_slack_ns,0.002979
+l2p_bank,setup_slack_ns,0.003081
 l2p_bank,synth_cells,26356
 l2p_bank,timed_endpoints,21796
-l2p_bank,wire_length_um,264182
+l2p_bank,wire_length_um,264188
 l2p_merger,bench_cycles,49180
 l2p_merger,bench_deltas_held_at_first_park,1470
 l2p_merger,bench_hit_latency_cycles,11

@@ -12,11 +12,9 @@ with four bank partitions and a merger partition.
 The design is not signed off. The RTL now carries the rules for the review
 cases S4 to S6 and C1 to C4, each with a directed bench case, and a fix of
 the kill rule that the mutant check's run had exposed. Both partitions
-were laid out again on it from an empty build folder. The bank (run
-bank-16) routes clean and passes 25 sign-off checks in its whole run. That
-run caught 25 of 30 mutants against 26; three new bench cases then raised
-it to 29 of 30 in a rerun of the function checks, so the bank's one open
-item is hold, missed by 1.3 ps on two input paths. The merger (run merger-20) routes with 0 markers
+were laid out again on it from an empty build folder. The bank is signed off: its whole sign-off run ends SIGNOFF PASS (run
+bank-17), after the fix stage put its last hold cells on the early paths'
+own input pins. The merger (run merger-20) routes with 0 markers
 and passes 24 checks; its clock slew and port register skew fail, and its
 setup, hold and signal slew stay open. The top was laid out again on
 their views at the fixed outline (362.88 x 302.4 um) and meets setup at
@@ -35,8 +33,8 @@ views are typical only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank +3.0 ps (sign-off); merger -34.5 ps (sign-off, 8 endpoints, and output setup -21.8 ps on 17 ports); top +0.1 ps at global route, -87.5 ps at the final stage on a route with markers | bank-16, merger-20, top-23 | 5ae5869, 9f516f9, 73a9e7e |
-| Hold at FF | slack >= 0 | bank -1.3 ps (sign-off, 2 endpoints); merger -21.6 ps (sign-off, 856 endpoints); top -32.8 ps at the final stage | bank-16, merger-20, top-23 | 5ae5869, 9f516f9, 73a9e7e |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank +3.1 ps (sign-off); merger -34.5 ps (sign-off, 8 endpoints, and output setup -21.8 ps on 17 ports); top +0.1 ps at global route, -87.5 ps at the final stage on a route with markers | bank-17, merger-20, top-23 | 5819cd4, 9f516f9, 73a9e7e |
+| Hold at FF | slack >= 0 | bank +5.8 ps (sign-off); merger -21.6 ps (sign-off, 856 endpoints); top -32.8 ps at the final stage | bank-17, merger-20, top-23 | 5819cd4, 9f516f9, 73a9e7e |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000, also while merging | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-16, merger-20 | 73a9e7e, 5ae5869, 9f516f9 |
@@ -45,9 +43,9 @@ views are typical only.
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger) in the CI floorplan check | CI rehearsal | 73a9e7e |
 | Outline | at most 109,735 um2, 1.15 to 1.25:1 | 362.88 x 302.4 um, 109,734.9 um2, 1.20:1, centre column 40.61 um | top-23 | 73a9e7e |
-| Detailed route | 0 markers | bank 0, merger 0 (router and sign-off); top 5,267 after the route stage's two bounded rounds (top-16: 22,652) | bank-16, merger-20, top-23 | 5ae5869, 9f516f9, 73a9e7e |
-| Power in the workload | no limit set | bank 24.1 mW, merger 19.1 mW (sign-off, estimates on the SRAMs' typical views) | bank-16, merger-20 | 5ae5869, 9f516f9 |
-| Static IR drop | top 2%, partitions 1% | bank and merger pass; top 6.12% VDD and 7.32% VSS on the old RTL (sign-off of top-16) | bank-16, merger-20, top-16 | 5ae5869, 9f516f9, b307b66 |
+| Detailed route | 0 markers | bank 0, merger 0 (router and sign-off); top 5,267 after the route stage's two bounded rounds (top-16: 22,652) | bank-17, merger-20, top-23 | 5819cd4, 9f516f9, 73a9e7e |
+| Power in the workload | no limit set | bank 24.1 mW, merger 19.1 mW (sign-off, estimates on the SRAMs' typical views) | bank-17, merger-20 | 5819cd4, 9f516f9 |
+| Static IR drop | top 2%, partitions 1% | bank and merger pass; top 6.12% VDD and 7.32% VSS on the old RTL (sign-off of top-16) | bank-17, merger-20, top-16 | 5819cd4, 9f516f9, b307b66 |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 26,356, merger 19,576, top 25,912 | bank-16, merger-20, top-23 | 5ae5869, 9f516f9, 73a9e7e |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
 
@@ -97,9 +95,6 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - A core reset that is low at a single edge leaves `req_ready` high for
   one cycle while the banks enter their reset. The interface now requires
   `rst_n` low on at least two edges, as for `csr_rst_n` (review case R12).
-- Bank hold: -1.3 ps at FF on `mg_retire_count[1]` and `[2]`, whose
-  capture register is clocked 28 ps after the budget's reference register
-  and whose 16 to 22 ps of setup slack takes no delay cell.
 - Merger timing: setup -34.5 ps (bank row valid inputs), output setup
   -21.8 ps (17 retire ports from single-output scan flops), hold -21.6 ps
   at FF on 856 endpoints, 151 slew pins, and clock slew of 87.5 ps at TT
