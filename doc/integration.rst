@@ -430,14 +430,15 @@ an estimate.
      - 3.54%
      - 2.07%
      - top-16, the project's analysis (``make ir-spread``) with the
-       partitions' power spread and the new feed points
+       partitions' power spread and a bump on every row and column that
+       fits
 
 The top's share is not met. The sign-off analysis puts each partition's
 whole current on one point of the top's grid, and the worst drop of
 top-16's run lies at ``u_merger``. With the partitions' power spread over
 their vias and the new feed points, the partitions' points pass and the
-top's own cells at the ends of the centre column still read 3.54%
-(record "Top supply drop with the partitions spread"). A denser top grid
+top's own cells at the ends of the centre column still read 3.54% on VDD
+and 2.07% on VSS (record "Top supply drop with the partitions spread"). A denser top grid
 (M5 at 2.7 um and M6 at 5.4 um pitch) brings them to 1.47% and 1.15% in
 that analysis, but is not adopted: run top-24 with it stopped at global
 route on its setup floor. No IR analysis was made of top-23.
