@@ -60,3 +60,166 @@ and 19 of 20 in control with the bench cases ``short_reset`` and
 in ``runs/excerpts/l2p_bank_signoff.txt`` and
 ``runs/excerpts/l2p_bank_worst_paths.txt``, and the layout in
 ``runs/pictures/l2p_bank_final.png``.
+
+Why the port registers miss hold
+--------------------------------
+
+Both partitions' input budgets count from the register nearest the mean
+clock arrival, which sign-off picks at each corner. The mean grows by a
+factor of 2.16 from FF to SS in both partitions, because most registers
+sit behind ICGx1 clock gates and, in the merger, behind the BUFx2 cells of
+the leaf balance, which slow down more at SS than the strong buffers of
+the free register tree. The port registers hang on that free tree, whose
+delay grows by about 1.5. They are clocked late against the mean at FF
+and early against it at SS, so their inputs need hold delay at FF that
+their setup slack at SS cannot pay for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival, ps
+     - Reference at FF
+     - Capture at FF
+     - Reference at SS
+     - Capture at SS
+   * - Bank-16, ``mg_retire_count[1]`` into ``retire_count[1]``
+     - 105.0
+     - 133.0
+     - 227.2
+     - 198.1
+   * - Merger-20, ``bank1_row_data[131]`` into ``load_data[387]``
+     - 173.5
+     - 204.7
+     - 375.2
+     - 311.6
+
+The merger's ``load_data`` input is a single input buffer in front of the
+register. Its capture is 31 ps after the reference at FF, so it misses
+hold by 21.6 ps, and 64 ps before it at SS, so it keeps only 57 ps of
+setup slack, less than an HB1 takes there. In the merger, 959 of the
+1,141 endpoints under the fix stage's 2 ps hold margin are ``load_data``
+registers, and 847 of those have less than 56 ps of setup slack at SS.
+Balancing the port leaves to the mean at the tree stage (run merger-20)
+cannot help, since a delay added to a leaf delays it at both corners. The
+cure lies in the tree's make-up: either the port registers are clocked
+through the same kind of cells as the gated rows, or the gated branches
+are built from strong cells, so that both scale alike between corners.
+Neither was tried in this run.
+
+The top's partition clock pins
+------------------------------
+
+Run top-23's clock tree stage put every partition's clock within 15 ps of
+the top registers' mean, but from global route on the east banks read 89
+and 90 ps late and the merger 69.6 ps late at SS. Tracing the clock from
+the port to ``u_bank1/clk`` at each stage, with placement estimates after
+the tree and with global-route parasitics after the global route, shows
+where the time goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the path, arrival at SS in ps
+     - Tree stage
+     - Global route
+   * - ``clkbuf_1_0_0_clk/Y`` at (130.7, 142.8) um
+     - 161.3
+     - 171.0
+   * - ``clkbuf_leaf_8_clk/A`` at (224.9, 152.0) um
+     - 178.2
+     - 244.1
+   * - ``clkbuf_leaf_8_clk/Y``
+     - 229.2
+     - 330.3
+   * - ``u_bank1/clk``, after eight delay buffers and three partition clock buffers
+     - 500.5
+     - 621.2
+
+The branch that feeds both east banks and the merger crosses the column
+along the arm, 94 um from ``clkbuf_1_0_0_clk`` to ``clkbuf_leaf_8_clk``.
+The tree stage estimated its wire at 17 ps on M5. The global router took
+it over 350 um of guides (146 um on M7 and 96 um on M6) round the crowded
+crossing, so the wire took 73 ps and the slower edge added 35 ps to the
+leaf buffer behind it: 91 of the 121 ps come from that one net. The
+partition clock pins are placed on placement estimates, so the fix is to
+place them again on the global route's parasitics, or to give that net a
+repeater halfway and a route on M6 and M7 fixed before the signals. Neither
+was run.
+
+Further rounds on top-23's route
+--------------------------------
+
+Top-23's route stage stops after two rounds with 5,267 markers. A further
+``detailed_route`` on its database, unbounded, at 6 threads, started again
+from round 0 on the existing wires: round 0 took 45 minutes and round 1
+30 minutes, and both ended at 5,221 markers with the wire length
+unchanged to the micron (814,918 um). The run was stopped. More rounds on
+that layout do not clear it in any time that a session allows.
+
+Top-25: padding crowded bins
+----------------------------
+
+Top-25 rebuilt the top from its floorplan on bank-17's and merger-20's
+final views, with one site of padding on each side of every cell in a
+10 um bin filled to more than 60% of its free area, applied before every
+legalization (3,598 cells at placement). The padded cells stayed where
+they were: the fullest bins read 80% at global route against 86%, and
+round 0 of the detailed route left 23,573 markers against top-23's
+23,072, with the same 5,970 end-of-line keep-out markers on M2. It was
+stopped in round 1, and the padding was dropped.
+
+Its global route also stopped on the stage's setup floor at -45.0 ps,
+on ``dram_rvalid`` into the merger. Reading the constraints again before
+the judgement changed nothing (-48.6 ps): the reference register is
+right, and its late arrival lies 50 to 55 ps above the corner's mid
+mean through the 5% derates. The path takes 22.6 ps from the pin, the
+merger's model asks 73.7 ps of setup behind a clock pin 14.4 ps early,
+and the top's derates on 300 to 750 ps of clock latency come on top of
+the merger's own. Top-23 met setup at global route only because its
+merger clock read 69.6 ps late there. With the merger clocked on time
+the DRAM inputs need about 45 ps more than the budgets give, either from
+the merger's 506 ps inside or from a merger clock set late on purpose
+within the 55.6 ps of port register skew.
+
+Markers by cell
+---------------
+
+Reading top-23's 2,728 M2 markers against the cell under each shows
+where the router fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell family
+     - M2 markers
+     - Cells
+     - Share of markers
+     - Share of cells
+   * - AO221
+     - 1,183
+     - 1,189
+     - 45.3%
+     - 2.6%
+   * - AO32
+     - 284
+     - 757
+     - 10.9%
+     - 1.6%
+   * - SDFH
+     - 236
+     - 6,633
+     - 9.0%
+     - 14.4%
+   * - OA222
+     - 147
+     - 327
+     - 5.6%
+     - 0.7%
+   * - BUF
+     - 119
+     - 10,412
+     - 4.6%
+     - 22.6%
+
+The AO221 cells take almost one marker each. Their M1 pins are reached on M2 only with room beside them,
+which the crowded column does not leave.
