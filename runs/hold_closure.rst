@@ -223,3 +223,109 @@ where the router fails:
 
 The AO221 cells take almost one marker each. Their M1 pins are reached on M2 only with room beside them,
 which the crowded column does not leave.
+
+The AO221 cells do not fail by themselves: the bank holds 361 of them and
+routes clean. In the top, 1,124 of the 1,189 are SLVT cells, that is cells on
+timing-critical paths, and the markers lie where the column is fullest.
+
+Top-26: padding the AO221 cells
+-------------------------------
+
+Top-26 repeated top-25 with the padding on the masters AO221, AO32,
+OA222, AO222, AO33 and OA33 instead of on crowded bins, and with the
+global route's setup floor lowered to -60 ps for the trial alone, since
+``dram_rvalid`` into the merger again read -24.2 ps with the merger clock
+11.5 ps late. Its two bounded rounds left 23,018 and 4,934 markers, 6%
+fewer than top-23's 5,267, and the AO221 cells still sat under 1,119 of
+the 2,588 M2 markers (layout in ``runs/pictures/l2p_top_route_padding_trial.png``). Padding the cells does not free their pins. The
+next step is to spread the crowded logic itself, by a
+region of lower density for the front end, or by splitting the response
+selection in the RTL over two stages if the path report allows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route setup (ps)
+     - Markers after round 0
+     - Markers after round 1
+   * - top-23
+     - none
+     - +0.1
+     - 23,072
+     - 5,267
+   * - top-25
+     - crowded bins padded
+     - -48.6
+     - 23,573
+     - stopped
+   * - top-26
+     - AO221 and similar padded
+     - -24.2
+     - 23,018
+     - 4,934
+
+Merger-21: second fix stage
+---------------------------
+
+Merger-21 ran the fix stage on merger-20's route database at 6 threads,
+with the new slew sizing (300 ps for signals and 68 ps for clocks at SS),
+the nets of cells within 1 um of a changed cell routed again, and the
+delay cells of the early paths. It sized 102 cells on the late paths,
+among them 14 retire outputs from SDFHx1 to SDFHx4 (``bank2_retire_count[0]``
+from -24.3 to +22.2 ps), sized 54 drivers for slew, put in 237 delay
+cells, and sized 924 pins on hold paths whose setup slack takes no cell.
+Its detailed route, on 3,007 nets, went from 18,020 markers in round 0
+to 23 by round 21 and stayed there through round 28. The stage writes no
+database with markers left, so it was stopped, and the merger is still
+finished from its route database. Two trials without the hold cells, so
+that only sized cells change the route (96 cells and 1,136 or 260 nets),
+stopped in the incremental global route, which ran on one thread for
+50 and 23 minutes without ending. Neither went further.
+
+Flat timing
+-----------
+
+``make flat-timing`` ran on top-23's final database, whose parasitics a
+sign-off run of the parasitics check alone extracted, with bank-17's and
+merger-20's sign-off netlists and parasitics. Top-23 is a route with
+markers that was built on bank-16's views, so these figures describe the
+levels as they stand, not a closed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func SS
+     - -87.5
+     - +10.4
+   * - func FF
+     - +234.9
+     - -32.8
+   * - scan_shift SS
+     - +5,292.9
+     - +10.4
+   * - scan_shift FF
+     - +5,567.9
+     - -32.8
+
+The setup miss is top-23's own, ``return_slot[8]`` into a response slot's
+clock gate, and the hold miss lies inside the front end
+(``entry_old_ppa``), as at its final stage. Across the partition
+boundaries the banks keep +64.3 ps of setup and +1.6 ps of hold at
+worst, and the merger misses setup by 40.1 ps on a scan input into
+``load_data[568]``, in line with its own run. Every endpoint is
+constrained in both modes. The summary is in
+``runs/excerpts/flat_timing.txt``.
+
+Not run
+-------
+
+No sign-off run was made of a top layout, since none routes clean. The
+hand-off views were not rebuilt, and ``make signoff`` from a clean
+checkout and release 1.0 were not run. Bank-17's scan shift simulation
+(8 chains) and ``make targets-l2p_bank`` (21.6% SLVT) pass on its final
+database. The merger's final files are still merger-20's.

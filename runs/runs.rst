@@ -562,6 +562,16 @@ record of each run that decided something is named in the last column.
      - 0 (router and sign-off)
      - 4,646.5 (sign-off)
      - review_rebuild
+   * - merger-21
+     - ``l2p_merger``
+     - fix stage on merger-20's route database with slew sizing, neighbour nets and delay cells; detailed route stalled at 23 markers and stopped, no database
+     - -32.0 (before the fix, extracted)
+     - -269.0 (before the fix, extracted)
+     - -26.3 at FF (before the fix, extracted)
+     - 0
+     - 23 after round 28 (router)
+     - not kept
+     - hold_closure
    * - top-21
      - ``l2p_top``
      - trial on bank-16's ECO views and merger-20's global-route views, netlist before the kill-rule fix; global route, then round 0 of an unbounded detailed route (stopped in round 1)
@@ -602,3 +612,23 @@ record of each run that decided something is named in the last column.
      - not routed
      - 6,261.3 (global route)
      - review_rebuild
+   * - top-25
+     - ``l2p_top``
+     - top on bank-17's and merger-20's final views with crowded bins padded, global route stopped on its floor; route trial stopped in round 1
+     - -48.6 (global route)
+     - -57.2 (global route)
+     - +10.3 (global route)
+     - 0
+     - 23,573 after round 0 (router)
+     - 6,234.6 (global route)
+     - hold_closure
+   * - top-26
+     - ``l2p_top``
+     - top-25's views with the AO221 family padded, trial floor of -60 ps: two bounded rounds of detailed routing
+     - -24.2 (global route)
+     - -24.2 (global route)
+     - +10.0 (global route)
+     - 0
+     - 23,018 after round 0, 4,934 after round 1 (router)
+     - 6,225.5 (global route)
+     - hold_closure

@@ -9,19 +9,21 @@ with four bank partitions and a merger partition.
 
 ![Assembled top after two bounded detailed-route rounds, run top-23](runs/pictures/l2p_top_small.png)
 
-The design is not signed off. The RTL now carries the rules for the review
-cases S4 to S6 and C1 to C4, each with a directed bench case, and a fix of
-the kill rule that the mutant check's run had exposed. Both partitions
-were laid out again on it from an empty build folder. The bank is signed off: its whole sign-off run ends SIGNOFF PASS (run
-bank-17), after the fix stage put its last hold cells on the early paths'
-own input pins. The merger (run merger-20) routes with 0 markers
-and passes 24 checks; its clock slew and port register skew fail, and its
-setup, hold and signal slew stay open. The top was laid out again on
-their views at the fixed outline (362.88 x 302.4 um) and meets setup at
-global route (run top-23). Its two bounded detailed-route rounds leave
-5,267 markers (top-16: 22,652), in the centre column by the arm and in
-the west arm, so no sign-off run was made of it. The
-figures below name their runs and commits.
+The design is not signed off. The bank is: its whole sign-off run ends
+SIGNOFF PASS (run bank-17), after the fix stage put its last hold cells
+on the early paths' own input pins. The merger (run merger-20) routes
+with 0 markers and passes 24 checks, and its clock slew, port register
+skew, setup, hold and signal slew stay open. Its hold misses come from
+the tree's make-up: the mean clock arrival, from which the port budgets
+count, grows 2.16 times from FF to SS behind the clock gates, while the
+port registers' free tree grows about 1.5 times, so their inputs need hold
+delay at FF that their setup slack at SS cannot pay for. The top was laid
+out at the fixed outline (362.88 x 302.4 um) on the partitions' views
+(run top-23), and its two bounded detailed-route rounds leave 5,267
+markers. Almost half of its M2 markers sit on its AO221
+cells, and padding them (run top-26) removed only 6% of the markers, so
+no top sign-off run was made. The figures below name their runs and
+commits, and `runs/hold_closure.rst` describes this work.
 
 ## Targets and results
 
@@ -37,9 +39,9 @@ views are typical only.
 | Hold at FF | slack >= 0 | bank +5.8 ps (sign-off); merger -21.6 ps (sign-off, 856 endpoints); top -32.8 ps at the final stage | bank-17, merger-20, top-23 | 5819cd4, 9f516f9, 73a9e7e |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000, also while merging | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
-| Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-16, merger-20 | 73a9e7e, 5ae5869, 9f516f9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 50 of 50 with `probe_alias` (49 of 50 in the CI rehearsal before it); bank 29 of 30 and 19 of 20 with `lone_park` and `short_reset` (17 of 20 before them, 25 of 30 in its whole run); merger passes | top mutant check, CI rehearsal, bank function check `mut_bank`, merger-20 | c7fe364, 73a9e7e, 406325b, 9f516f9 |
-| SLVT share per level | at most 28% | bank 21.6%, merger 5.1% (final databases, `make targets-LEVEL`); top 10.9% on the old RTL | bank-16, merger-20, top-16 | a9d7e65, 0332ef2, b307b66 |
+| Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-17, merger-20 | 73a9e7e, 5819cd4, 9f516f9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 50 of 50 with `probe_alias` (49 of 50 in the CI rehearsal before it); bank 29 of 30 and 19 of 20 in its whole sign-off run; merger passes | top mutant check, CI rehearsal, bank-17, merger-20 | c7fe364, 73a9e7e, 5819cd4, 9f516f9 |
+| SLVT share per level | at most 28% | bank 21.6%, merger 5.1% (final databases, `make targets-LEVEL`); top 10.9% on the old RTL | bank-17, merger-20, top-16 | 5819cd4, 0332ef2, b307b66 |
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.3% | bank-9, merger-7 | 2c6154e |
 | Channels between partitions | at most 10 um | 8.21 um (merger) in the CI floorplan check | CI rehearsal | 73a9e7e |
 | Outline | at most 109,735 um2, 1.15 to 1.25:1 | 362.88 x 302.4 um, 109,734.9 um2, 1.20:1, centre column 40.61 um | top-23 | 73a9e7e |
@@ -66,17 +68,18 @@ Closed:
 - The self-checking top-level testbench. All twelve runs pass, each test
   and directed case starts in a fork of its own, and the bench builds in
   about a minute. The top's mutant check catches 50 of 50.
-- CI from a clean clone with an empty HOME passes in 455 s (commit
-  323f52e): function checks of every level, coverage and mutants at the
+- CI from a clean clone with an empty HOME passes in 350 s (commit
+  c37ba54): function checks of every level, coverage and mutants at the
   top, the bank through global placement with its checks, the early
   constraint check of every level, and the top's floorplan with its
   outline check.
-- The bank (run bank-16) from an empty folder through a new fix stage
-  (`flow/lib/run_fix.tcl`), which sizes the cells on the last late and
-  early paths of the routed database and reroutes only their nets. Its
-  sign-off run passes 25 checks, among them routing, DRC, LVS,
-  equivalence, gate-level simulation, electrical, clocks, IR drop,
-  coverage and power.
+- The bank, signed off (run bank-17): SIGNOFF PASS with setup +3.1 ps
+  at SS and hold +5.8 ps at FF, after the fix stage (`flow/lib/run_fix.tcl`)
+  put its last delay cells on the early paths' own input pins. Its scan
+  shift simulation (8 chains) and `make targets-l2p_bank` (21.6% SLVT)
+  pass on the same database.
+- A core reset must be sampled low on at least two edges, as a CSR reset
+  must (review case R12, bench case `short_reset`).
 - The merger (run merger-20) to a clean detailed route at its specified
   54%, with the leaves of its bank input registers balanced to the mean
   arrival (hold at the clock tree stage -10.6 ps against -17.0 ps). Its
@@ -92,34 +95,45 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   order after reset (`clear_row[3]` inverted) changes nothing at the
   ports, and `xb_rsp_slot` loaded without a response is never used by
   the top (`runs/mutants.rst`).
-- A core reset that is low at a single edge leaves `req_ready` high for
-  one cycle while the banks enter their reset. The interface now requires
-  `rst_n` low on at least two edges, as for `csr_rst_n` (review case R12).
-- Merger timing: setup -34.5 ps (bank row valid inputs), output setup
-  -21.8 ps (17 retire ports from single-output scan flops), hold -21.6 ps
-  at FF on 856 endpoints, 151 slew pins, and clock slew of 87.5 ps at TT
-  on three ring registers behind the row gates. Its ECO stage mended hold
-  with 2,103 delay cells but left 1,143 pins without room and stalled at
-  70 markers, so the merger is finished from its route database.
-- The top's detailed route. The route stage's two bounded rounds leave
-  5,267 markers (run top-23): 3,107 in the centre column, most between
-  y 60 and 120 um by the arm where the front end and crossbar cells
-  cluster, and 2,137 in the west arm, mostly on M2. One site of padding
-  on every top cell cost 38 ps of setup (run top-22). The layout is
-  dirty, so no top sign-off run was made on the new RTL. Its final stage
-  reads setup -87.5 ps and hold -32.8 ps, and the east banks' and the
-  merger's clock pins, within 15 ps at the clock tree stage, read up to
-  90 ps late from global route on; the cause is not traced. Top-16's sign-off on the old
-  RTL (`runs/whole_top.rst`) is the last one: routing, DRC, LVS, slack,
-  clocks, electrical, IR drop and levels open.
+- Merger timing (run merger-20): setup -34.5 ps (bank row valid inputs),
+  output setup -21.8 ps (17 retire ports from single-output scan flops),
+  hold -21.6 ps at FF on 856 endpoints, 151 slew pins, clock slew of
+  87.5 ps at TT on three ring registers and port register skew of
+  63.2 ps on two. A second fix stage (run merger-21) sized the retire
+  flops (`bank2_retire_count[0]` from -24.3 to +22.2 ps) and the slew
+  drivers, but its detailed route stalled at 23 markers, and two trials
+  without hold cells stopped in the incremental global route. Hold
+  needs a tree whose port registers scale between corners like the
+  gated rows (`runs/hold_closure.rst`).
+- The top's detailed route leaves 5,267 markers after two bounded rounds
+  (run top-23). Further rounds on that route changed nothing (5,221 after
+  two more), padding the crowded bins changed nothing (top-25), and
+  padding the AO221 family left 4,934 (top-26). The markers lie where the
+  top's timing-critical logic is packed, in the column below the
+  arm and at its north end, and in the west arm. Spreading the front end
+  by a region of lower density, or splitting its response selection, is
+  the next step. Top-16's sign-off on the old RTL (`runs/whole_top.rst`)
+  is the last top sign-off.
+- The top's setup at global route hides a miss: `dram_rvalid` into the
+  merger needs about 45 ps more than the budgets give once the merger
+  clock is on time (-45.0 ps in top-25, -24.2 ps in top-26), because the
+  top's derates on its clock latency come on top of the merger's own.
+  Top-23 met it only with its merger clock 69.6 ps late.
+- The top's partition clock pins are placed on placement estimates. The
+  branch to the east banks and the merger crosses the column on one
+  94 um net that the global route took over 350 um of guides, which put
+  those pins up to 90 ps late in top-23.
 - The top's IR drop: 6.12% and 7.32% at top-16, 3.54% and 2.07% on the
   top's own cells in the project's spread analysis (`runs/ir_spread.rst`);
-  the denser top grid is not adopted.
-- Flat timing, the top's scan shift simulation and targets, and the
-  hand-off views have not been run on the new databases. The scan shift
-  simulation passes on bank-16's and merger-20's final databases (8 and
-  12 chains), `make targets` passes on both, and the four-state reset
-  simulation passes on the new RTL.
+  the denser top grid is not adopted. The committed bump feed points
+  (`signoff/l2p_top.power.toml`) are still top-16's and must be written
+  again from the current floorplan before a top sign-off run.
+- Flat timing on top-23 with bank-17 and merger-20 (`runs/excerpts/flat_timing.txt`):
+  setup -87.5 ps at SS and hold -32.8 ps at FF inside the front end, the
+  merger boundary at -40.1 ps of setup. The top's scan shift simulation
+  and targets were not run on the new top.
+- The hand-off views were not rebuilt from the current databases, so the
+  integration notes mark their tables as stale.
 - The plan asks that an insert parked before its bucket is set aside be
   answered `error`. The RTL has answered it `done` when it was parked, so
   it keeps it held and writes it after the bucket is merged again. The
@@ -137,7 +151,7 @@ outline check, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 8 to 16 minutes on 15 cores (455 s from a clean clone with an empty HOME, commit 323f52e; 924 s at 278490f on a loaded machine) |
+| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (350 s from a clean clone with an empty HOME, commit c37ba54; 924 s at 278490f on a loaded machine) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
