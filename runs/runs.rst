@@ -632,3 +632,53 @@ record of each run that decided something is named in the last column.
      - 23,018 after round 0, 4,934 after round 1 (router)
      - 6,225.5 (global route)
      - hold_closure
+   * - bank-18
+     - ``l2p_bank``
+     - bank-17's flow from an empty build folder on the replaced build machine, 8 threads, whole sign-off (SIGNOFF PASS)
+     - +3.1 (sign-off)
+     - 0 (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 4,373.7 (sign-off)
+     - port_leaf_offsets
+   * - merger-22
+     - ``l2p_merger``
+     - merger-20's flow from an empty build folder on the replaced build machine, 6 threads, final stage from the route database, sign-off timing group only
+     - -34.5 (sign-off, func SS)
+     - -123.6 (sign-off)
+     - -21.6 at FF (sign-off, 856 endpoints)
+     - 0
+     - 0 (router)
+     - not read
+     - port_leaf_offsets
+   * - merger-23
+     - ``l2p_merger``
+     - trial from merger-22's placement, 6 threads: bank row leaves fed one tree level up and balanced to 38 ps (SS) and 19 ps (FF) before the mean, slow inputs moved off them; final stage from the route database, sign-off timing group only
+     - -55.3 (sign-off, func SS)
+     - -927 (sign-off)
+     - -21.0 at FF (sign-off, 710 endpoints)
+     - 0
+     - 1 after 52 rounds (router)
+     - not read
+     - port_leaf_offsets
+   * - merger-24
+     - ``l2p_merger``
+     - merger-23 with the port offsets at 32 ps and 15 ps, 5 threads; global route missed the setup floor (-34.1 ps) and was routed as a trial; sign-off timing group only
+     - -28.7 (sign-off, func SS)
+     - -213.3 (sign-off)
+     - -27.6 at FF (sign-off, 876 endpoints)
+     - 0
+     - 0 (router)
+     - not read
+     - port_leaf_offsets
+   * - top-27
+     - ``l2p_top``
+     - trial without the AO221, AO32 and OA222 families in the top's own logic, 4 threads, on bank-18's and merger-22's global-route databases as views; global route missed the floor (-77.0 ps), two bounded rounds of detailed routing from it
+     - -77.0 (global route)
+     - -201.0 (global route)
+     - -42.9 (global route)
+     - 0
+     - 23,712 after round 0, 5,004 after round 1 (router)
+     - not read
+     - port_leaf_offsets

@@ -11,19 +11,25 @@ with four bank partitions and a merger partition.
 
 The design is not signed off. The bank is: its whole sign-off run ends
 SIGNOFF PASS (run bank-17), after the fix stage put its last hold cells
-on the early paths' own input pins. The merger (run merger-20) routes
-with 0 markers and passes 24 checks, and its clock slew, port register
-skew, setup, hold and signal slew stay open. Its hold misses come from
-the tree's make-up: the mean clock arrival, from which the port budgets
-count, grows 2.16 times from FF to SS behind the clock gates, while the
-port registers' free tree grows about 1.5 times, so their inputs need hold
-delay at FF that their setup slack at SS cannot pay for. The top was laid
-out at the fixed outline (362.88 x 302.4 um) on the partitions' views
-(run top-23), and its two bounded detailed-route rounds leave 5,267
-markers. Almost half of its M2 markers sit on its AO221
-cells, and padding them (run top-26) removed only 6% of the markers, so
-no top sign-off run was made. The figures below name their runs and
-commits, and `runs/hold_closure.rst` describes this work.
+on the early paths' own input pins, and a rebuild from an empty build
+folder on a new build machine gave the same verdict and figures (run
+bank-18, commit ba80d91). The merger (run merger-20, rebuilt with the
+same figures as merger-22) routes with 0 markers and passes 24 checks,
+and its clock slew, port register skew, setup, hold and signal slew stay
+open. Read with the sign-off's own parasitics, its bank row registers
+miss hold because their input budget counts from a register that shares
+no clock path with them, so the 5% derates on about 190 ps of latency
+count in full, and because their leaves spread from 17 ps before to
+13 ps after the mean at FF. Two trials that clock those leaves early
+(runs merger-23 and merger-24) moved the leaves as intended but missed
+hold as badly, for reasons read off their paths
+(`runs/port_leaf_offsets.rst`). The top was laid out at the fixed
+outline (362.88 x 302.4 um) on the partitions' views (run top-23), and
+its two bounded detailed-route rounds leave 5,267 markers. Neither
+padding its AO221 cells (top-26) nor mapping its logic without them
+(top-27, 5,004 markers) changed that much, so the logic by the arm is too
+dense for its wiring, and no top sign-off run was made. The figures below
+name their runs and commits.
 
 ## Targets and results
 
@@ -35,8 +41,8 @@ views are typical only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank +3.1 ps (sign-off); merger -34.5 ps (sign-off, 8 endpoints, and output setup -21.8 ps on 17 ports); top +0.1 ps at global route, -87.5 ps at the final stage on a route with markers | bank-17, merger-20, top-23 | 5819cd4, 9f516f9, 73a9e7e |
-| Hold at FF | slack >= 0 | bank +5.8 ps (sign-off); merger -21.6 ps (sign-off, 856 endpoints); top -32.8 ps at the final stage | bank-17, merger-20, top-23 | 5819cd4, 9f516f9, 73a9e7e |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank +3.1 ps (sign-off); merger -34.5 ps (sign-off, 8 endpoints, and output setup -21.8 ps on 17 ports); top +0.1 ps at global route, -87.5 ps at the final stage on a route with markers | bank-17 and bank-18, merger-20 and merger-22, top-23 | 5819cd4 and ba80d91, 9f516f9 and ba80d91, 73a9e7e |
+| Hold at FF | slack >= 0 | bank +5.8 ps (sign-off); merger -21.6 ps (sign-off, 856 endpoints); top -32.8 ps at the final stage | bank-17 and bank-18, merger-20 and merger-22, top-23 | 5819cd4 and ba80d91, 9f516f9 and ba80d91, 73a9e7e |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000, also while merging | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-17, merger-20 | 73a9e7e, 5819cd4, 9f516f9 |
@@ -77,7 +83,13 @@ Closed:
   at SS and hold +5.8 ps at FF, after the fix stage (`flow/lib/run_fix.tcl`)
   put its last delay cells on the early paths' own input pins. Its scan
   shift simulation (8 chains) and `make targets-l2p_bank` (21.6% SLVT)
-  pass on the same database.
+  pass on the same database. `make THREADS=8 signoff-l2p_bank` from an
+  empty build folder on a new build machine gave SIGNOFF PASS again with
+  the same figures (run bank-18, commit ba80d91, 95 minutes to GDS and
+  17 for the sign-off run; `runs/excerpts/l2p_bank18_signoff.txt`).
+- The flow repeats at a fixed thread count: the merger rebuilt from an
+  empty build folder (run merger-22, 6 threads) gave merger-20's sign-off
+  timing figures to the tenth of a picosecond.
 - A core reset must be sampled low on at least two edges, as a CSR reset
   must (review case R12, bench case `short_reset`).
 - The merger (run merger-20) to a clean detailed route at its specified
@@ -102,13 +114,26 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   63.2 ps on two. A second fix stage (run merger-21) sized the retire
   flops (`bank2_retire_count[0]` from -24.3 to +22.2 ps) and the slew
   drivers, but its detailed route stalled at 23 markers, and two trials
-  without hold cells stopped in the incremental global route. Hold
-  needs a tree whose port registers scale between corners like the
-  gated rows (`runs/hold_closure.rst`).
+  without hold cells stopped in the incremental global route. The
+  earlier reading, that the port registers' tree scales less between
+  corners than the gated rows, did not hold on the sign-off's own
+  parasitics: every group scales about 1.85 times. The misses come from
+  the derates on a reference that shares no clock path and from the
+  leaves' spread (-17 to +13 ps at FF). Trials merger-23 and merger-24
+  fed the bank row leaves from one tree level up and balanced them
+  early: the leaves came 15 to 25 ps early at FF, but the level-3 nets
+  that they now load were understated at the tree stage, a register
+  needs about 22 ps before the mean to meet hold without a delay cell,
+  and hold at FF stayed at -21.0 and -27.6 ps (`runs/port_leaf_offsets.rst`).
+  The next form keeps each lifted leaf's net short, balances on the
+  global route's estimate and puts plain buffers on the remaining misses
+  on the routed database.
 - The top's detailed route leaves 5,267 markers after two bounded rounds
   (run top-23). Further rounds on that route changed nothing (5,221 after
   two more), padding the crowded bins changed nothing (top-25), and
-  padding the AO221 family left 4,934 (top-26). The markers lie where the
+  padding the AO221 family left 4,934 (top-26), and mapping the top's
+  logic without the AO221, AO32 and OA222 families left 5,004 (top-27,
+  a trial on global-route views). The markers lie where the
   top's timing-critical logic is packed, in the column below the
   arm and at its north end, and in the west arm. Spreading the front end
   by a region of lower density, or splitting its response selection, is
@@ -126,8 +151,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - The top's IR drop: 6.12% and 7.32% at top-16, 3.54% and 2.07% on the
   top's own cells in the project's spread analysis (`runs/ir_spread.rst`);
   the denser top grid is not adopted. The committed bump feed points
-  (`signoff/l2p_top.power.toml`) are still top-16's and must be written
-  again from the current floorplan before a top sign-off run.
+  (`signoff/l2p_top.power.toml`) were written again from the floorplan
+  at the fixed outline (756 points), and
+  `make check-power-sources-l2p_top` passes against it.
 - Flat timing on top-23 with bank-17 and merger-20 (`runs/excerpts/flat_timing.txt`):
   setup -87.5 ps at SS and hold -32.8 ps at FF inside the front end, the
   merger boundary at -40.1 ps of setup. The top's scan shift simulation
@@ -161,6 +187,7 @@ outline check, and the early constraint check of every level.
 | `make top-views-l2p_top`, `check-power-sources-l2p_top` | the top's own abstract and timing models; the check that the committed bump feed points match the floorplan's |
 | `make scan-shift-sim`, `four-state-reset`, `targets`, `flat-timing`, `ir-spread` | the project's own checks of what the sign-off command does not judge (`ir-spread` is the IR analysis with each partition's power spread over its vias) |
 | `make check-floorplan-LEVEL`, `check-sdc-LEVEL` | floorplan and scan targets, constraints of both modes on the placed design |
+| `scripts/clock_leaf_offsets.tcl` | read-only: the merger's register groups and bank row leaves against the mean clock arrival at SS and FF, on a database with the sign-off's SPEF files or an estimate (usage in its header) |
 
 Tools the project needs, all as installed on the build machine: the
 sign-off command `signoff`, which is the project's sign-off (only its
