@@ -34,7 +34,7 @@ The rebuild repeats
      - the same figures as merger-20 to the tenth of a picosecond: setup
        -34.5 ps at SS, output setup -21.8 ps, hold -21.6 ps at FF on 856
        endpoints and -19.7 ps at SS on 355, 151 slew pins at SS; the
-       detailed route ended with 0 markers after 65 minutes
+       detailed route ended with 0 markers after 64 minutes
 
 The flow is repeatable at a fixed thread count on a new machine.
 Merger-20 ran at 8 threads and merger-22 at 6, and the results agree.
@@ -76,8 +76,10 @@ Three things make the misses instead:
 - A ``load_data`` register's path is its input buffer alone, about 21 ps
   at FF. With the hold time and the 8 ps of uncertainty, its hold slack
   came to about -22 ps less its leaf's offset from the mean at FF, and
-  its setup slack at SS to about 73 ps plus its leaf's offset at SS.
-- The 99 port leaves lay between -17 and +13 ps of the mean at FF
+  its setup slack at SS to about 73 ps plus its leaf's offset at SS (read
+  off the paths of ``load_data[0]`` and ``load_data[387]``, offsets as in
+  the table below, late derate).
+- The 100 port leaves lay between -17 and +13 ps of the mean at FF
   (-39 to +22 ps at SS), and a leaf's offset at SS was about 1.9 times
   that at FF less 8 ps. A leaf near the mean needed about 20 ps of hold
   delay at FF, which costs 40 to 60 ps at SS, more than its setup slack.
@@ -92,10 +94,11 @@ about 7 ps.
 The change: port leaves clocked early
 -------------------------------------
 
-A ``load_data`` leaf clocked early at both corners needs no hold delay
-and keeps its setup: at about -17 ps from the mean at FF and -36 ps at SS
-its hold slack is near +0 ps without a delay cell, its setup slack near
-37 ps, and its offset at SS inside the 55.6 ps of port register skew.
+A ``load_data`` leaf clocked early at both corners needs little hold
+delay and keeps its setup: at about -17 ps from the mean at FF and -36 ps
+at SS, by the figures above, its hold slack is about -5 ps without a
+delay cell, its setup slack about 37 ps, and its offset at SS inside the
+55.6 ps of port register skew.
 ``flow/l2p_merger/clock.tcl`` now does, after the tree is built and
 before the leaves are balanced:
 
@@ -223,8 +226,9 @@ than the committed flow. What the trials show:
   (1,103 pins left in merger-23's global route stage). A plain buffer,
   about 12 ps at FF and twice that at SS, fits them.
 - Moving the bucket's inputs off the port leaves onto the core leaves
-  (balanced late, to the 85th percentile) moved their hold misses at FF
-  to ``bank2_full_bucket`` (-23.0 ps at merger-23's global route).
+  (balanced late, to the 85th percentile) made them the worst hold paths
+  at merger-23's global route (``bank2_full_bucket[2]`` into
+  ``u_bucket.in_full_bucket[14]``, -23.0 ps).
 
 The flow stays as committed. The changes of both trials are kept as
 ``runs/excerpts/merger23_trial.diff``. The next form of the change follows
@@ -234,7 +238,27 @@ route's estimate rather than the placement's, and let the routed
 database's fix stage put plain buffers on the port registers that still
 miss, on extracted parasitics.
 
-FIX-PENDING
+Fix stage on merger-23
+~~~~~~~~~~~~~~~~~~~~~~
+
+To read how much of merger-23's hold the routed database's fix stage can
+take with plain buffers, the fix stage ran on merger-23's route database
+at 8 threads, with the merger's hold cells replaced for the trial by
+BUFx4f, BUFx2 and BUFx4 (10, 12 and 16 ps at FF, slow factor 2.1; the
+last lines of the trial's ``fix.tcl`` in the diff). On its extracted
+parasitics it found 95 setup and 887 hold endpoints under its margins
+(setup -20.7 ps at SS, hold -23.3 ps at FF), sized 161 cells, put in 634
+delay cells, sized 287 hold pins that took no cell, and routed 5,143
+nets again. Reading its extraction also printed 1,001 warnings that a
+pin of the scan enable tree's nets named in the SPEF file was not found
+(STA-1652); that was not traced.
+
+Its incremental global route then ran on one thread, as merger-21's
+trials had, and had not ended after about 45 minutes, when the run was
+stopped to land this record. No figure after the fix stage exists. A fix
+stage that reroutes thousands of nets does not finish in the time a
+session allows, so the next form needs fewer late port registers before
+it, not more cells after.
 
 
 

@@ -654,7 +654,7 @@ record of each run that decided something is named in the last column.
      - port_leaf_offsets
    * - merger-23
      - ``l2p_merger``
-     - trial from merger-22's placement, 6 threads: bank row leaves fed one tree level up and balanced to 38 ps (SS) and 19 ps (FF) before the mean, slow inputs moved off them; final stage from the route database, sign-off timing group only
+     - trial from merger-22's placement, 6 threads: bank row leaves fed one tree level up and balanced to 38 ps (SS) and 19 ps (FF) before the mean, slow inputs moved off them; final stage from the route database, sign-off timing group only; a fix stage with plain-buffer hold cells on its route database was stopped in its incremental global route after about 45 minutes
      - -55.3 (sign-off, func SS)
      - -927 (sign-off)
      - -21.0 at FF (sign-off, 710 endpoints)

@@ -74,11 +74,11 @@ Closed:
 - The self-checking top-level testbench. All twelve runs pass, each test
   and directed case starts in a fork of its own, and the bench builds in
   about a minute. The top's mutant check catches 50 of 50.
-- CI from a clean clone with an empty HOME passes in 537 s (commit
-  fcaacf3): function checks of every level, coverage and mutants at the
-  top, the bank through global placement with its checks, the early
-  constraint check of every level, and the top's floorplan with its
-  outline check.
+- CI from a clean clone with an empty HOME passes in 484 s (commit
+  26be946, beside a merger stage at 8 threads): function checks of every
+  level, coverage and mutants at the top, the bank through global
+  placement with its checks, the early constraint check of every level,
+  and the top's floorplan with its outline check.
 - The bank, signed off (run bank-17): SIGNOFF PASS with setup +3.1 ps
   at SS and hold +5.8 ps at FF, after the fix stage (`flow/lib/run_fix.tcl`)
   put its last delay cells on the early paths' own input pins. Its scan
@@ -177,7 +177,7 @@ outline check, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (537 s from a clean clone with an empty HOME, commit fcaacf3; 350 s at c37ba54; 924 s at 278490f on a loaded machine) |
+| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (484 s from a clean clone with an empty HOME, commit 26be946; 537 s at fcaacf3; 350 s at c37ba54; 924 s at 278490f on a loaded machine) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
