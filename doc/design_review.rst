@@ -251,10 +251,11 @@ partitions and the top have not been laid out again on that RTL.
        insert that needs a new row in a set-aside bucket, one that would be
        parked included, is answered ``error`` and inserts nothing. Lookups
        still hit its deltas. A write of ``CTRL.merge_retry`` retries the
-       bucket. Open: an insert that was parked before its bucket was set
-       aside has already been answered ``done``, so the RTL keeps it held
-       and lands it after the bucket is merged again, where the plan asks
-       for ``error``. The Murphi model takes the plan's reading.
+       bucket. A parked or stopped insert is answered when it is held, so
+       one held before its bucket is set aside stays held, lookups see it,
+       and it is written once the bucket has been merged again. The
+       message model still answers a parked insert when it is written, or
+       ``error`` when its bucket is set aside.
      - ``+test=dram_error``, case ``set_aside_read`` (a page that fails
        every read: one answer for every request, the other bucket merges,
        inserts refused, lookups hit, the retry after the page heals merges

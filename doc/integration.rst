@@ -163,26 +163,34 @@ and three-edge pulses.
        journal (each bank writes all of its SRAM rows to zero, which takes
        64 cycles) and holds ``req_ready`` low until that is done. The event
        counters and the core status bits are cleared. The DRAM port keeps
-       running: it finishes an open write burst with every strobe low,
+       running: it finishes every open write burst with every strobe low,
        takes every outstanding response, and starts nothing new until
        nothing is outstanding. ``csr_clk``, ``csr_phase``, the register
        slave and the pass-through bus go on, and the settings keep their
        values.
    * - ``csr_rst_n`` alone
-     - Returns the registers to their reset values and drops a register
-       access in flight. Every ``csr_*ready`` and ``csr_*valid`` output is
-       low meanwhile. Requests, merges and the counters go on, with the
-       settings at their reset values from the next cycle.
+     - Returns every register setting except ``MAP_BASE_LO``,
+       ``MAP_BASE_HI`` and ``CTRL.merge_pause`` to its reset value and
+       drops a register access in flight. The map base and the pause keep
+       their values, so a merge in progress and miss reads keep using the
+       map at ``MAP_BASE``, and a pause set by firmware stays set. The
+       core's status bits, logs and an armed ECC injection are kept too.
+       Every ``csr_*ready`` and ``csr_*valid`` output is low meanwhile.
+       Requests, merges and the counters go on, with the other settings at
+       their reset values from the next cycle.
    * - both low together
-     - Both of the above, and in addition the clock divider, ``csr_phase``
-       and the DRAM transaction tracker are reset. The divider stops with
-       its gate closed, so ``csr_clk`` has no edges while both resets are
-       low and never runs at the core rate.
+     - Both of the above, except that every register setting returns to
+       its reset value, the map base and the pause included. In addition
+       the clock divider, ``csr_phase`` and the DRAM transaction tracker
+       are reset. The divider stops with its gate closed, so ``csr_clk``
+       has no edges while both resets are low and never runs at the core
+       rate.
 
 ``rst_n`` is registered at the block's pin and again at each partition's
-pins, so a core reset acts in the front end two ``clk`` edges, and in the
-banks and the merger three edges, after the first edge that samples it
-low. It ends the same number of edges after ``rst_n`` is sampled high.
+pins. Counting the first ``clk`` edge that samples ``rst_n`` low as edge 0,
+a core reset acts in the front end at edge 1 and in the banks and the
+merger at edge 2. It ends at the same counts after the edge that samples
+``rst_n`` high.
 
 After a joint reset both domains stay in reset up to and including the
 second ``csr_clk`` rising edge after the ``clk`` edge that samples
@@ -291,10 +299,9 @@ and the user signals are not present.
      - AXI order within one ID. The block orders reads and writes of the
        same map page itself, so no order across IDs is needed.
    * - ``dram_bready``
-     - always high
+     - always high outside a joint reset
    * - ``dram_rready``
-     - high for miss read data, and low in up to every second cycle while
-       page data arrives
+     - low in the cycle after each beat taken, miss data included
    * - address
      - 40 bits, the map at ``MAP_BASE`` with 4 bytes for each LBA that the
        FTL uses

@@ -55,24 +55,32 @@ Reset behaviour
        rows, which takes 64 cycles, and ``req_ready`` stays low until all
        banks are done (``STATUS.init_busy``). The event counters and the
        core status bits are cleared. The DRAM port keeps running: every open
-       write burst (up to two, since a write address can run one burst
-       ahead of its data) is finished with every ``dram_wstrb`` bit low, every
-       outstanding read and write response is taken, and new DRAM requests
-       wait until nothing is outstanding. ``csr_clk``, ``csr_phase``, the
-       pass-through bus and the register slave keep running. Register
-       settings keep their values.
+       write burst (up to three) is finished with every ``dram_wstrb`` bit
+       low, every outstanding read and write response is taken, and new
+       DRAM requests wait until nothing is outstanding. ``csr_clk``,
+       ``csr_phase``, the pass-through bus and the register slave keep
+       running. Register settings keep their values.
    * - ``csr_rst_n`` low, ``rst_n`` high
-     - The registers return to their reset values, and the AXI4-Lite
-       channels accept nothing (every ``csr_*ready`` and ``csr_*valid``
-       output low). A register access in flight is dropped. Requests,
-       merges and the counters go on, with the settings at their reset
-       values from the next cycle.
+     - Every register setting except ``MAP_BASE_LO``, ``MAP_BASE_HI`` and
+       ``CTRL.merge_pause`` returns to its reset value. These three keep
+       their values, so a merge in progress and miss reads keep using the
+       map at ``MAP_BASE``, and a pause set by firmware stays set.
+       ``STATUS``, ``ECC_DROP_LOG`` and ``FAULT_LOG`` keep their values,
+       since they belong to the core, and an armed injection stays armed,
+       with the bits written before the reset, until its write
+       (``STATUS.inject_armed``). The AXI4-Lite channels accept nothing
+       (every ``csr_*ready`` and ``csr_*valid`` output low), and a register
+       access in flight is dropped. Requests, merges and the counters go
+       on, with the other settings at their reset values from the next
+       cycle.
    * - both low
-     - Both of the above. The clock divider, ``csr_phase`` and the DRAM
-       transaction tracker are reset only in this case. Once both resets
-       are sampled low, the divider stops with its clock gate closed, so
-       ``csr_clk`` has no further edges and ``csr_phase`` stays low. Every
-       ``csr_*ready`` and ``csr_*valid`` output is held low.
+     - Both of the above, except that every register setting returns to
+       its reset value, ``MAP_BASE_LO``, ``MAP_BASE_HI`` and
+       ``CTRL.merge_pause`` included. The clock divider, ``csr_phase`` and
+       the DRAM transaction tracker are reset only in this case. Once both
+       resets are sampled low, the divider stops with its clock gate
+       closed, so ``csr_clk`` has no further edges and ``csr_phase`` stays
+       low. Every ``csr_*ready`` and ``csr_*valid`` output is held low.
 
 ``rst_n`` must be sampled low on at least two ``clk`` edges. After a
 shorter pulse the front end leaves its reset at the edge at which the banks
@@ -80,13 +88,13 @@ enter theirs, and ``req_ready`` can be high for one cycle before the banks
 close their ports.
 
 ``rst_n`` is registered at its pin and again at the pins of each partition.
-A core reset therefore acts in the front end two ``clk`` edges, and in the
-banks and the merger three edges, after the first edge that samples
-``rst_n`` low, and ends the same number of edges after ``rst_n`` is sampled
-high. A DRAM transfer issued up to the edge at which the merger enters reset
-belongs to the time before the reset: a write burst whose address has been
-issued by then is open at the reset, and every beat that it sends after
-that edge carries no strobes.
+Counting the first ``clk`` edge that samples ``rst_n`` low as edge 0, the
+front end is reset at edge 1 (``req_ready`` and ``rsp_valid`` are low after
+it) and the banks and the merger at edge 2. The reset ends at the same
+counts after the edge that samples ``rst_n`` high. A DRAM transfer issued
+up to the edge at which the merger enters reset belongs to the time before
+the reset: a write burst whose address has been issued by then is open at
+the reset, and every beat that it sends after that edge carries no strobes.
 
 A joint reset ends with ``rst_n``. Because ``csr_rst_n`` is sampled on
 ``csr_clk``, it is seen again only after the divider restarts, so a rise of
@@ -129,8 +137,11 @@ Request port
 A request is accepted on a rising edge of ``clk`` at which both
 ``req_valid`` and ``req_ready`` are high. ``req_ready`` is high only when a
 response slot and a miss-table entry are free, no accepted request is held
-behind an earlier relocation of its LBA (see Requests that meet), the journal is not being cleared, and no bank has stopped its
-requests.
+behind an earlier relocation of its LBA (see Requests that meet), the
+journal is not being cleared, and no accepted request waits for a bank
+whose queue is full. Both waits are found after acceptance, so one more
+request can be accepted at the edge after a held request, and up to two
+behind a request that waits for a full queue.
 
 .. list-table:: Request word
    :header-rows: 1
@@ -226,12 +237,13 @@ Operations
      - ``applied``, ``rejected`` or ``killed``
 
 The status is ``error`` for an unknown operation, for a DRAM read that
-returns an error response, and when an uncorrectable journal entry could be
-the newest delta of the LBA. That is the case when the entry lies in a newer
-row of the LBA's bucket than the newest match, or anywhere in the bucket
-when nothing matches. An update or relocation is also answered ``error``
-when its insert would need a new row in a bucket that is set aside (see
-Journal and merges). A request answered with ``error`` changes nothing.
+returns an error response, and, for a lookup or relocation, when an
+uncorrectable journal entry could be the newest delta of the LBA. That is
+the case when the entry lies in a newer row of the LBA's bucket than the
+newest match, or anywhere in the bucket when nothing matches. An update or
+relocation is also answered ``error`` when its insert would need a new row
+in a bucket that is set aside (see Journal and merges). A request answered
+with ``error`` changes nothing.
 
 A lookup that hits returns eleven clock edges after it was accepted, counting
 the edge that takes the response with ``rsp_ready`` high, in every bank
@@ -309,20 +321,23 @@ wherever two requests or a request and a merge meet on one resource.
    * - ``rsp_ready`` low
      - Responses wait. When the queue is full, ``req_ready`` falls.
    * - Bucket with no empty row
-     - One insert per bank is parked and answered ``done``. Requests on
-       other buckets go on. A request on the parked bucket waits until the
-       parked insert has been written, and a second insert that finds its
-       bucket without an empty row waits until a merge frees a row. Either
-       stops the bank's requests. The request port stops too as soon as a request
-       for that bank finds its queue full.
+     - One insert per bank is parked and answered ``done`` (``applied`` for
+       a relocation), and requests on other buckets go on. A request on the
+       parked bucket, an insert included, waits unanswered until the parked
+       insert has been written. An insert into another bucket without an
+       empty row is stopped. It is answered at once, as a parked insert
+       is, and held until a merge frees a row of its bucket. Either stops the
+       bank's requests. The request port stops too once a request for that
+       bank finds its queue full (see Request port).
    * - Insert that needs a new row in a set-aside bucket
      - Answered ``error``, nothing is inserted, and the bank does not stop.
        An insert that fits the bucket's active row (an overwrite or a free
        slot) is written as usual. Lookups still hit the bucket's deltas.
    * - Insert held (parked or stopped) when its bucket is set aside
-     - It stays held and keeps its ``done``. Requests on the bucket no
-       longer wait for it and see its PPA as the newest delta of its LBA,
-       and a stopped insert no longer stops the bank. While both held
+     - It stays held and keeps the answer that it was given when it was
+       held. Requests on the bucket no longer wait for it and see its PPA
+       as the newest delta of its LBA, and a stopped insert no longer stops
+       the bank. While both held
        inserts of a bank belong to set-aside buckets, an insert whose
        bucket has ``RUNS`` - 1 or more sealed rows waits until that bucket
        is merged or set aside. A held insert is written once its bucket
@@ -416,11 +431,11 @@ reads and two pages can be outstanding. Read data of different IDs may
 return in any order. A page write is not started while a miss read of the
 same page is outstanding that was queued or outstanding when the write was
 first ready, and a page read is not started while a write of the same page
-waits for its response. The block always accepts write responses and
-miss read data. Page read data is taken at one beat every two cycles at
-most, because a staging buffer takes 128 bits a cycle, so ``dram_rready``
-can be low in every second cycle while page data arrives. Page write data
-is likewise offered at one beat every two cycles.
+waits for its response. Outside a joint reset the block always accepts
+write responses. It takes read data of any ID at one beat every two cycles
+at most, because a staging buffer takes 128 bits a cycle, so
+``dram_rready`` is low in the cycle after each beat that it takes. Page
+write data is likewise offered at one beat every two cycles.
 
 Register slave
 --------------
@@ -454,8 +469,9 @@ is written.
      - 0
      - ``flush`` starts a flush (ignored while one runs).
        ``counter_clear`` clears every event counter. ``merge_pause`` stops
-       the merger from starting another bucket. ``merge_retry`` clears
-       every set-aside mark, so those buckets are merged again.
+       the merger from starting another bucket and is kept through a CSR
+       reset alone. ``merge_retry`` clears every set-aside mark, so those
+       buckets are merged again.
    * - 0x008
      - ``STATUS``
      - 0 ``flush_busy``, 1 ``merge_busy``, 2 ``init_busy``, 3 ``set_aside``,
@@ -493,7 +509,8 @@ is written.
      - RW
      - 0
      - Bits 39:32 of the base address. Change ``MAP_BASE`` only while
-       no merge runs and no lookup waits for DRAM.
+       no merge runs and no lookup waits for DRAM. Both halves are kept
+       through a CSR reset alone.
    * - 0x01C
      - ``ECC_INJECT``
      - 5:0 ``bit0``, 13:8 ``bit1``, 16 ``flip0``, 17 ``flip1``, 21:20 ``bank``
@@ -575,8 +592,8 @@ is written.
      - 31:0
      - RO
      - 0
-     - Entries corrected, counted once for every bank read that corrects
-       one.
+     - Entries corrected, counted once for every bank read of a lookup,
+       update or relocation that corrects one. Merge reads are not counted.
    * - 0x068
      - ``CNT_ECC_DROPPED``
      - 31:0

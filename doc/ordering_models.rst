@@ -114,18 +114,19 @@ A page read or write that fails costs its page one attempt. After
 merger takes no more of it, and it counts as done for a flush. An update,
 relocation or insert that needs a new row in a set-aside bucket (its active
 row holds another LBA, or it has none) is answered ``error`` and writes
-nothing. This includes a parked insert. A CSR write clears the marks. The
-``messages_set_aside`` runs start with B at P1 in sealed row 0 and at P2 in
-active row 1 of bucket 0, so that the first merge can set bucket 0 aside and
-an insert of A then needs a new row.
+nothing. A CSR write clears the marks. The ``messages_set_aside`` runs
+start with B at P1 in sealed row 0 and at P2 in active row 1 of bucket 0, so
+that the first merge can set bucket 0 aside and an insert of A then needs a
+new row.
 
 An update marks the relocations of its LBA that it kills, and a mark holds
 until the update is answered. A marked relocation still reads DRAM after a
 miss. It answers ``killed`` once a marking update has inserted. If every
 marking update is answered ``error``, the relocation completes against DRAM
-as if it had not been marked. An update, relocation or insert that parks is
-answered when the parked insert is written, or ``error`` when its bucket is
-set aside. A relocation decided from DRAM is answered when its insert is
+as if it had not been marked. The model answers an update, relocation or
+insert that parks only when the parked insert is written, or ``error`` when
+its bucket is set aside, while the design answers it when it parks (see
+Decisions). A relocation decided from DRAM is answered when its insert is
 written in the bank.
 
 The checks compare every response with a reference map that executes the
@@ -303,8 +304,9 @@ The cases below were confirmed in the same way, in the runs named.
 Decisions
 ---------
 
-The specification left these points open. The models use the choice in the
-second column, and the RTL must do the same.
+The specification left these points open. The RTL uses the choice in the
+second column, and so do the models, apart from the one difference given
+under Message model.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +333,10 @@ second column, and the RTL must do the same.
        answer sent as the insert enters the crossbar could not be taken
        back.
    * - When is a parked insert answered?
-     - When it is written, or ``error`` when its bucket is set aside. These
-       answers leave through the reorder buffer like answers from DRAM.
+     - When it parks, ``done`` for an update and ``applied`` for a
+       relocation, and a stopped insert likewise. If its bucket is set
+       aside before it is written, it stays held, lookups see its PPA, and
+       it is written once the bucket has been merged again.
    * - Can an insert into a set-aside bucket use the empty active row?
      - Yes. Only an insert that needs a new row is answered ``error``.
    * - Does a flush cover relocations?
@@ -404,8 +408,8 @@ What the models leave out
   resets, ``CTRL.merge_pause`` and the register timing.
 * In the pipeline model, uncorrectable entries and the front end, apart
   from its hold behind a relocation. The merger is a stand-in that writes
-  DRAM at its retire pulse. Set-aside buckets, refused inserts and the
-  later answer of parked inserts are only in the message model.
+  DRAM at its retire pulse. Set-aside buckets and refused inserts are only
+  in the message model.
 * In ``messages_stream``, stalls other than a page write that is never
   issued and a flush that never ends. The stream always has a step to take,
   which hides any other stall from the deadlock check. The other runs check
@@ -619,10 +623,16 @@ check fails.
 #. The parked insert is refused and writes nothing.
 #. L misses and returns P0 instead of P1.
 
+The design answers at once as well, but it never refuses a held insert, so
+step 4 does not occur. The insert stays held, L sees P1, and the insert is
+written once the bucket has been merged again.
+
 Testbench case: with ``RETRY_LIMIT`` at 0, ``CTRL.merge_pause`` set and
 DRAM failing the reads of the bucket's page, fill a bucket until an insert
 parks, then clear ``CTRL.merge_pause``. The parked update must answer
-``error`` and a lookup of its LBA must return the old PPA.
+``done``, and a lookup of its LBA must return its PPA while the bucket is
+set aside. After the page is repaired and ``CTRL.merge_retry`` is written,
+DRAM must hold that PPA.
 
 Match that passes an uncorrectable entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,9 +756,10 @@ page and section where it belongs.
 * :doc:`microarchitecture`, Front end. A relocation decided from DRAM
   answers ``applied`` when its bank writes the insert, and ``error`` when
   the bank refuses it for a set-aside bucket.
-* :doc:`interface`, Requests that meet. A parked insert is answered when it
-  is written, or ``error`` when its bucket is set aside, not ``done`` when
-  it parks.
+* :doc:`interface`, Requests that meet. A parked or stopped insert is
+  answered when it is held. If its bucket is set aside, it stays held,
+  lookups see its PPA, and it is written once the bucket has been merged
+  again.
 * :doc:`interface`, Journal and merges. After ``RETRY_LIMIT`` retries the
   bucket is set aside and the merger goes on, and an insert that needs a new
   row of a set-aside bucket is answered ``error``. An insert into the

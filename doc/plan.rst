@@ -98,8 +98,11 @@ reset.
    * - front end, crossbar, banks, merger except its DRAM tracker, event
        counters, core status bits
      - ``rst_n``
-   * - register settings and the AXI4-Lite slave
+   * - register settings other than ``MAP_BASE_LO``, ``MAP_BASE_HI`` and
+       ``CTRL.merge_pause``, and the AXI4-Lite slave
      - ``csr_rst_n``
+   * - ``MAP_BASE_LO``, ``MAP_BASE_HI`` and ``CTRL.merge_pause``
+     - both resets low together
    * - DRAM transaction tracker and its skid buffers (``tracker_rst_n``)
      - both resets low together
    * - clock divider and ``csr_phase``
@@ -110,9 +113,12 @@ reset.
 The exceptions keep the surroundings intact across a reset of one domain.
 The tracker must finish a write burst that the DRAM slave has already begun
 and collect every outstanding response, or the slave would take the next
-burst as the rest of the old one. The divider keeps ``csr_clk`` running, so
-the register master loses no handshake during a core reset. The pass-through
-bus has no back-pressure, so a reset would lose beats.
+burst as the rest of the old one. The map base and the merge pause are kept
+through a CSR reset so that a merge in progress and miss reads go on with
+the same map and a pause set by firmware stays set. The divider keeps
+``csr_clk`` running, so the register master loses no handshake during a
+core reset. The pass-through bus has no back-pressure, so a reset would lose
+beats.
 
 The top samples ``rst_n`` in a register next to its pin, and the clock unit
 forms ``tracker_rst_n`` from the registered copies of both resets. Every

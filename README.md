@@ -160,10 +160,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   and targets were not run on the new top.
 - The hand-off views were not rebuilt from the current databases, so the
   integration notes mark their tables as stale.
-- The plan asks that an insert parked before its bucket is set aside be
-  answered `error`. The RTL has answered it `done` when it was parked, so
-  it keeps it held and writes it after the bucket is merged again. The
-  Murphi model takes the plan's reading (`doc/design_review.rst`, S4).
+- The message model (`model/murphi/messages.m`) still answers a parked
+  insert when it is written, or `error` when its bucket is set aside. The
+  design answers a parked or stopped insert when it is held, keeps it held
+  if its bucket is set aside, and writes it once the bucket has been merged
+  again (`doc/ordering_models.rst`, Decisions).
 - Release 1.0 and `make signoff` from a clean checkout have not been run.
 
 ## Using the repository
