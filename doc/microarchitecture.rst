@@ -332,14 +332,63 @@ Ordering inside the merger
 The merger takes one bucket at a time. It reads the bucket's rows from all
 four banks, drops empty and uncorrectable entries, and keeps the others in
 arrival order for each bank, which is oldest first. It then takes the page
-of the first unfinished entry, reads it into a free staging buffer, patches
-every entry of that page in order, and writes the page back. While one
-buffer drains, the other fills. A page read is not issued while a
-write of the same page waits for its response, nor while the other
-staging buffer holds the same page (a page whose write failed is read
-again). When every page of the
-bucket has an OKAY write response, the merger retires the rows it read in
-every bank.
+of the first unfinished entry into one of its two page slots. The slot reads
+the page into its staging buffer, patches every entry of that page in order
+in a pass over the entries, and writes the page back. While one buffer
+drains, the other fills. When every page of the bucket has an OKAY write
+response, the merger retires the rows it read in every bank.
+
+The scan holds the next two pages to take, which are the pages of the first
+unfinished entries that no slot holds, so a slot that becomes free does not
+wait for the next pass. A pass visits only the kept entries that are not
+yet patched, because no other entry can belong to a page read for the first
+time. The pass of a page that is read again visits every kept entry.
+
+A page write is owned by the slot's write tracker from the start of its
+drain. Once the drain ends, the buffer is free and the slot takes its next
+page at once, because a failed write reads the page again. The tracker
+counts the eight write responses of the page, which reach it by their AXI
+ID and in order. The slot starts the drain of its next page only when the
+tracker is free, so each slot has at most one page write outstanding. A
+page whose write failed with attempts left moves to the slot's retry
+register, which frees the tracker. The slot takes the page from the retry
+register ahead of any new page as soon as it is idle.
+
+AXI does not order a read after a write with another ID, so a page is not
+taken while either tracker waits for a write of the same page. The two
+tracker pages are compared with the next page, and the compare is
+registered, so a take waits at least one cycle after a new next page
+appears. A slot counts as busy, both for the scan and for the end of the
+bucket, while it holds a page in any state, while its tracker waits, and
+while its retry register is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot state
+     - Function
+   * - ``IDLE``
+     - No page in the buffer. The tracker or the retry register can still
+       hold one.
+   * - ``FILL``
+     - Eight read bursts of the page fill the buffer, two 128-bit words a
+       beat. A failed read with attempts left starts the fill again.
+   * - ``FILLED``, ``PASS``
+     - The page waits for the scan, then the pass patches it.
+   * - ``PATCHED``
+     - The page waits for its tracker to be free and for the write port,
+       then for the miss reads that its check captured.
+   * - ``DRAIN``
+     - The buffer is read out as eight write bursts. The slot returns to
+       ``IDLE`` when the last beat has been handed to the AXI port.
+
+Within a bucket a slot spends about 264 cycles filling, 20 to 40 cycles
+on the pass and 257 cycles draining, and the two slots overlap the fill of
+one with the drain of the other. A page is then written about every 276
+cycles, as long as DRAM answers a write within about 300 cycles. At the end
+of a bucket the last page drains alone, and the next bucket's first page is
+read only after that write has its response, which costs about one page
+time plus the write latency for each bucket.
 
 A patched page is checked against the miss reads once the write port is
 free and the slot is chosen, which is the moment its write becomes ready.
@@ -352,8 +401,11 @@ keeps its own mask, so a page that waits does not hold up the other one.
 
 A failed page read or write costs the page one attempt, and the page is
 read, patched and written again. After ``RETRY_LIMIT`` + 1 attempts the
-bucket is marked failed. No further page of it is taken, the pages already
-started finish, and the merger then sends ``mg_retire_aside`` with
+bucket is marked failed. A page that has already made more attempts than a
+lowered ``RETRY_LIMIT`` allows fails at its next failed attempt. Once the
+bucket is marked failed, no further page of it is taken, the retry
+registers are cleared, no failed attempt is repeated, and the pages already
+started finish. The merger then sends ``mg_retire_aside`` with
 ``mg_retire_valid`` to every bank instead of the retire. It waits seven
 cycles before it takes the next bucket, because the banks keep offering a
 bucket until the mark reaches their offer register.

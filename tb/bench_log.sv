@@ -3,13 +3,14 @@
 package bench_log_pkg;
 
   int errors = 0;
+  int error_limit = 20;
   longint cycle = 0;
   bit finished = 0;
 
   function automatic void fail(string text);
     errors++;
     $display("ERROR at cycle %0d: %s", cycle, text);
-    if (errors >= 20 && !finished) begin
+    if (errors >= error_limit && !finished) begin
       finished = 1;
       $display("BENCH FAIL after %0d errors", errors);
       $finish;

@@ -41,6 +41,7 @@ module dram_slave (
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
   localparam int PAGE_BEATS = 16;
+  localparam int OUTSIDE_LISTED = 4;
 
   typedef struct {
     int handle;
@@ -127,6 +128,7 @@ module dram_slave (
   longint miss_reads = 0;
   longint slow_miss_reads = 0;
   longint error_responses = 0;
+  longint outside_map = 0;
   longint last_miss_answer = 0;
   longint page_read_starts[bit [27:0]];
   longint page_write_starts[bit [27:0]];
@@ -215,6 +217,17 @@ module dram_slave (
 
   function automatic bit in_map(bit [39:0] address);
     return address >= map_base && address - map_base < 40'h4_0000_0000;
+  endfunction
+
+  // List the first transfers outside the map and count the rest
+  function automatic void outside(string text);
+    outside_map++;
+    if (outside_map <= OUTSIDE_LISTED) begin
+      fail(text);
+    end
+    else if (outside_map == OUTSIDE_LISTED + 1) begin
+      note("DRAM: further transfers outside the map are counted, not listed");
+    end
   endfunction
 
   function automatic bit [27:0] page_number(bit [39:0] address);
@@ -425,8 +438,11 @@ module dram_slave (
     if (!awid[4] || awid[3:1] != 3'b000) begin
       fail($sformatf("DRAM: write ID %02h is not a page buffer ID", awid));
     end
-    if (awaddr[8:0] != 9'd0 || !in_map(awaddr)) begin
-      fail($sformatf("DRAM: write address %010h not a 512-byte block of the map", awaddr));
+    if (awaddr[8:0] != 9'd0) begin
+      fail($sformatf("DRAM: write address %010h not a 512-byte block", awaddr));
+    end
+    if (!in_map(awaddr)) begin
+      outside($sformatf("DRAM: write address %010h outside the map", awaddr));
     end
     page = page_number(awaddr);
 
@@ -468,7 +484,7 @@ module dram_slave (
       fail($sformatf("DRAM: read size %0d burst %0d, expected 5 and INCR", arsize, arburst));
     end
     if (!in_map(araddr)) begin
-      fail($sformatf("DRAM: read address %010h outside the map", araddr));
+      outside($sformatf("DRAM: read address %010h outside the map", araddr));
     end
     burst.handle = next_handle;
     next_handle++;
@@ -845,6 +861,9 @@ module dram_slave (
 
   // Check that every transfer finished
   function automatic void check_idle();
+    if (outside_map > OUTSIDE_LISTED) begin
+      fail($sformatf("DRAM: %0d transfers outside the map in all", outside_map));
+    end
     if (awaiting_data.size() > 0) begin
       fail($sformatf("DRAM: %0d write bursts still lack data at the end", awaiting_data.size()));
     end

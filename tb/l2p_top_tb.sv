@@ -517,6 +517,36 @@ module l2p_top_tb;
     dram.map_base = base;
   endtask
 
+  // Take the words of the map from DRAM into the model
+  task automatic take_map();
+    bit [34:0] indices[$];
+    bit [39:0] address;
+    bit [31:0] word;
+    wait_dram_quiet();
+    model.dram_image.delete();
+    dram.line_indices(indices);
+    foreach (indices[i]) begin
+      for (int w = 0; w < 8; w++) begin
+        address = {indices[i], 5'd0} + 40'(4 * w);
+        if (address < map_base || address - map_base >= 40'h4_0000_0000) begin
+          continue;
+        end
+        word = dram.read_word(address);
+        if (word != fresh_word(address)) begin
+          model.dram_image[32'((address - map_base) >> 2)] = word;
+        end
+      end
+    end
+    note($sformatf("model takes the map at %010h from DRAM, %0d words written", map_base, model.dram_image.size()));
+  endtask
+
+  // Move the map of a quiet block
+  task automatic move_map(bit [39:0] base);
+    wait_dram_quiet();
+    set_map_base(base);
+    take_map();
+  endtask
+
   task automatic clear_counters();
     reg_write(REG_CTRL, {29'd0, merge_pause, 2'b10});
     board.clear_counts();
@@ -667,6 +697,25 @@ module l2p_top_tb;
       model.runs = int'(id[3:0]);
     end
     note($sformatf("block up: ID %08h, RUNS %0d", id, model.runs));
+  endtask
+
+  // Pulse the register reset alone over two csr_clk edges. MAP_BASE and
+  // CTRL.merge_pause keep their values through it, so of the settings the
+  // model follows only the threshold returns to its reset value.
+  task automatic csr_reset_alone();
+    int edges;
+    @(negedge clk);
+    csr_rst_n = 0;
+    model.set_threshold(2);
+    edges = 0;
+    while (edges < 2) begin
+      @(posedge clk);
+      if (csr_phase === 1'b1) begin
+        edges++;
+      end
+    end
+    @(negedge clk);
+    csr_rst_n = 1;
   endtask
 
   // Pulse the core reset
@@ -856,7 +905,7 @@ module l2p_top_tb;
       "model_traces": fork run_model_traces(); join
       "set_aside_read", "set_aside_many", "write_fault", "kill_refused", "probe_alias", "miss_stream", "crowded_park", "held_aside",
       "run_rotation", "lone_park", "short_reset", "joint_reset", "power_on",
-      "abutting_resets": fork run_case(test); join
+      "abutting_resets", "reset_csr_merge", "page_rate": fork run_case(test); join
       default: begin
         fail($sformatf("unknown test %s", test));
         verdict();

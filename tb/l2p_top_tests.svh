@@ -131,6 +131,7 @@
       fail($sformatf("only %0d buckets merged while hits streamed", merged));
     end
 
+    fork case_page_rate(); join
     finish_run(1);
   endtask
 
@@ -1324,6 +1325,7 @@
     cycle_limit = 150000;
     fork case_power_on(); join
     fork case_abutting_resets(); join
+    set_map_base(random_base());
     base_page = 22'h008000 + 22'($urandom_range(4095));
     pool = make_pool(36, 2, base_page, 2);
     misses = make_pool(54, 2, base_page + 22'd4, 2);
@@ -1336,7 +1338,8 @@
     join_none
     cycles(200);
 
-    // Reset registers during a write
+    // Reset registers during a write, with merges paused
+    set_pause(1);
     dropped = 0;
     fork
       begin
@@ -1351,8 +1354,6 @@
     end
     csr_rst_n = 0;
     model.set_threshold(2);
-    model.set_pause(0);
-    merge_pause = 0;
     edges_before = csr.edges;
     cycles(8);
     @(negedge clk);
@@ -1372,16 +1373,324 @@
     expect_reg(REG_RETRY_LIMIT, 32'd3, "RETRY_LIMIT after a register reset");
     note($sformatf("first register read took %0d csr_clk edges", csr.edges - edges_before));
     expect_reg(REG_FULL_THRESHOLD, 32'd2, "FULL_THRESHOLD after a register reset");
-    expect_reg(REG_CTRL, 32'd0, "CTRL after a register reset");
-    expect_reg(REG_MAP_BASE_LO, 32'd0, "MAP_BASE_LO after a register reset");
+    expect_reg(REG_CTRL, 32'h4, "CTRL after a register reset, which keeps merge_pause");
+    expect_reg(REG_MAP_BASE_LO, {map_base[31:12], 12'd0}, "MAP_BASE_LO after a register reset");
+    expect_reg(REG_MAP_BASE_HI, {24'd0, map_base[39:32]}, "MAP_BASE_HI after a register reset");
+    set_pause(0);
 
     // Check traffic and counters
     wait_quiet();
     check_counters(0, 0, 0, 0);
     random_traffic(300, pool, misses, 40, 30, 15, 12, 3);
+    fork case_reset_csr_merge(); join
 
+    // Return the map to its reset value ahead of the joint reset
+    flush_all(1);
+    move_map(40'd0);
     fork case_joint_reset(); join
     finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register reset during a flush, with the map away from address 0
+
+  bit watch_pages[bit [27:0]];
+  bit watch_on = 0;
+  int stray_bursts = 0;
+  string first_stray = "";
+
+  // Check every DRAM request against the journal's pages and the map
+  function automatic void check_request(string kind, bit [4:0] id, bit [39:0] address);
+    bit stray;
+    if (id[4]) begin
+      stray = !watch_pages.exists(address[39:12]);
+    end
+    else begin
+      stray = address < map_base || address - map_base >= 40'h4_0000_0000;
+    end
+    if (stray) begin
+      stray_bursts++;
+      if (stray_bursts == 1) begin
+        first_stray = $sformatf("%s %s at %010h", id[4] ? "page" : "miss", kind, address);
+      end
+    end
+  endfunction
+
+  task automatic watch_dram();
+    forever begin
+      @(posedge clk);
+      if (watch_on && dram_arvalid && dram_arready) begin
+        check_request("read", dram_arid, dram_araddr);
+      end
+      if (watch_on && dram_awvalid && dram_awready) begin
+        check_request("write", dram_awid, dram_awaddr);
+      end
+    end
+  endtask
+
+  // Place six deltas in each of eight buckets of every bank, each on a page of its own
+  function automatic lba_list_t spread_lbas(bit [21:0] first_page, int first_index);
+    lba_list_t list;
+    int page;
+    page = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = first_index; index < first_index + 8; index++) begin
+        for (int n = 0; n < 6; n++) begin
+          list.push_back(lba_at(bank, index, first_page + 22'(page), n % 4));
+          page++;
+        end
+      end
+    end
+    return list;
+  endfunction
+
+  // Flush the journal and reset the registers alone during its first page read
+  task automatic flush_across_csr_reset(string phase, bit [31:0] lbas[$], bit [31:0] misses[$], int delay);
+    bit [39:0] read_address;
+    int waited;
+
+    watch_pages.delete();
+    foreach (lbas[i]) begin
+      watch_pages[model.map_address(lbas[i])[39:12]] = 1;
+    end
+    stray_bursts = 0;
+    watch_on = 1;
+
+    // Start the flush and wait for its first page read
+    wait_quiet();
+    note($sformatf("%s: flush of %0d deltas, map at %010h", phase, model.journal_size(), map_base));
+    model.flush_started();
+    reg_write(REG_CTRL, 32'h1);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(dram_arvalid && dram_arid[4] && (delay == 0 || dram_arready)) && waited < 20000);
+    if (waited >= 20000) begin
+      fail($sformatf("%s: no page read within 20,000 cycles of the flush", phase));
+    end
+    read_address = dram_araddr;
+    cycles(delay);
+
+    // Reset the registers alone, then look up LBAs without a delta
+    csr_reset_alone();
+    note($sformatf("%s: register reset over two csr_clk edges, %0d cycles after the page read at %010h", phase, delay, read_address));
+    foreach (misses[i]) begin
+      void'(lookup(misses[i]));
+    end
+
+    // Let the flush finish and compare the map
+    wait_status(STATUS_FLUSH_BUSY, 0, 200000, {phase, ": flush"});
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, {phase, ": merges after the flush"});
+    wait_quiet();
+    model.flush_done();
+    board.report_model();
+    wait_dram_quiet();
+    check_map();
+
+    // Read every LBA back from the map
+    foreach (lbas[i]) begin
+      void'(lookup(lbas[i]));
+    end
+    wait_quiet();
+    wait_dram_quiet();
+    watch_on = 0;
+    if (stray_bursts > 0) begin
+      fail($sformatf("%s: %0d DRAM bursts off the map or off the pages of the journal, the first a %s", phase, stray_bursts, first_stray));
+    end
+    note($sformatf("%s: %0d LBAs read back, %0d DRAM bursts off the map or the journal's pages", phase, lbas.size(), stray_bursts));
+
+    // Follow what DRAM holds, so that a wrong map is reported once
+    take_map();
+  endtask
+
+  task automatic case_reset_csr_merge();
+    bit [31:0] lbas[$];
+    bit [31:0] misses[$];
+    bit [21:0] base_page;
+    bit [39:0] base;
+    longint reads_before;
+    int bank;
+    int saved[5];
+
+    note("case reset_csr_merge: register resets alone during a flush, with the map away from address 0");
+    cycle_limit = bench_log_pkg::cycle + 300000;
+    bench_log_pkg::error_limit = 60;
+    saved = '{dram.ready_percent, dram.read_latency_min, dram.read_latency_max, dram.write_latency_min, dram.write_latency_max};
+    wait_quiet();
+    flush_all(1);
+    set_threshold(2);
+    base = 40'h3_00AB_C000;
+    move_map(base);
+    base_page = 22'h020000 + 22'($urandom_range(4095));
+    fork
+      watch_dram();
+    join_none
+
+    // Reset at the first page read, with a DRAM that is always ready
+    dram.ready_percent = 100;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 4;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 4;
+    lbas = spread_lbas(base_page, 16);
+    foreach (lbas[i]) begin
+      void'(update(lbas[i]));
+    end
+    for (int n = 0; n < 4; n++) begin
+      misses.push_back(lba_at(n, 40, base_page + 22'h400, n));
+    end
+    flush_across_csr_reset("first page read", lbas, misses, 0);
+
+    // Start again from a joint reset with the same map
+    @(negedge clk);
+    rst_n = 0;
+    csr_rst_n = 0;
+    model.set_threshold(2);
+    model.set_pause(0);
+    merge_pause = 0;
+    cycles(12);
+    @(negedge clk);
+    rst_n = 1;
+    csr_rst_n = 1;
+    reset_cycle = bench_log_pkg::cycle;
+    wait_status(STATUS_INIT_BUSY, 0, 400, "init after the joint reset");
+    set_map_base(base);
+    resync_after_reset();
+
+    // Reset a few cycles into a page read, with a DRAM that stalls
+    dram.ready_percent = 50;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 40;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 40;
+    lbas = spread_lbas(base_page + 22'h200, 24);
+    foreach (lbas[i]) begin
+      void'(update(lbas[i]));
+    end
+    misses.delete();
+    for (int n = 0; n < 4; n++) begin
+      misses.push_back(lba_at(n, 44, base_page + 22'h600, 3 - n));
+    end
+    flush_across_csr_reset("inside a page read", lbas, misses, $urandom_range(2, 12));
+
+    // Fill a bucket with merges paused and reset the registers alone
+    set_pause(1);
+    bank = $urandom_range(3);
+    for (int n = 0; n < 9; n++) begin
+      void'(update(lba_at(bank, 50, base_page + 22'h700 + 22'(n), n % 4)));
+    end
+    wait_quiet();
+    reads_before = dram.page_read_bursts;
+    csr_reset_alone();
+    expect_reg(REG_CTRL, 32'h4, "CTRL after a register reset alone with merges paused");
+    expect_reg(REG_MAP_BASE_LO, {base[31:12], 12'd0}, "MAP_BASE_LO after a register reset alone");
+    expect_reg(REG_MAP_BASE_HI, {24'd0, base[39:32]}, "MAP_BASE_HI after a register reset alone");
+    cycles(2000);
+    if (dram.page_read_bursts != reads_before) begin
+      fail($sformatf("%0d page read bursts after a register reset alone, with merges paused before it and a full bucket",
+                     dram.page_read_bursts - reads_before));
+    end
+    note("pause checked after a register reset alone");
+    set_pause(0);
+    flush_all(1);
+    take_map();
+    dram.ready_percent = saved[0];
+    dram.read_latency_min = saved[1];
+    dram.read_latency_max = saved[2];
+    dram.write_latency_min = saved[3];
+    dram.write_latency_max = saved[4];
+    note("case reset_csr_merge done");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Merge page rate
+
+  localparam int PAGE_CYCLES_LIMIT = 282;
+
+  bit rate_watch = 0;
+  longint first_page_read = -1;
+  longint last_page_response = -1;
+
+  task automatic watch_page_traffic();
+    forever begin
+      @(posedge clk);
+      if (rate_watch && first_page_read < 0 && dram_arvalid && dram_arready && dram_arid[4]) begin
+        first_page_read = bench_log_pkg::cycle;
+      end
+      if (rate_watch && dram_bvalid && dram_bready && dram_bid[4] && dram_bresp == 2'b00) begin
+        last_page_response = bench_log_pkg::cycle;
+      end
+    end
+  endtask
+
+  task automatic case_page_rate();
+    bit [21:0] base_page;
+    longint pages_before;
+    longint pages;
+    longint span;
+    longint start;
+    int page;
+    int saved[6];
+
+    note("case page_rate: cycles a page while the merger works through 256 pages, with a DRAM that answers at once");
+    cycle_limit = bench_log_pkg::cycle + 200000;
+    saved = '{dram.ready_percent, dram.read_latency_min, dram.read_latency_max, dram.write_latency_min, dram.write_latency_max, int'(dram.interleave)};
+    wait_quiet();
+    flush_all(1);
+    base_page = 22'h030000 + 22'($urandom_range(4095));
+    dram.interleave = 0;
+    dram.ready_percent = 100;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 4;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 4;
+    fork
+      watch_page_traffic();
+    join_none
+
+    // Fill eight buckets of every bank with nine deltas, each on a page of its own
+    set_pause(1);
+    page = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 8; index < 16; index++) begin
+        for (int n = 0; n < 9; n++) begin
+          void'(update(lba_at(bank, index, base_page + 22'(page), n % 4)));
+          page++;
+        end
+      end
+    end
+    wait_quiet();
+
+    // Merge the two sealed rows of every bucket with a DRAM that answers at once
+    pages_before = dram.pages_written;
+    rate_watch = 1;
+    set_pause(0);
+    start = bench_log_pkg::cycle;
+    while (dram.pages_written - pages_before < 256 && bench_log_pkg::cycle - start < 200000) begin
+      @(posedge clk);
+    end
+    cycles(100);
+    wait_dram_quiet();
+    rate_watch = 0;
+    pages = dram.pages_written - pages_before;
+    span = last_page_response - first_page_read;
+    note($sformatf("page rate: %0d pages written in %0d cycles from the first page read to the last write response, %0d.%01d cycles a page",
+                   pages, span, span / (pages > 0 ? pages : 1), (10 * span / (pages > 0 ? pages : 1)) % 10));
+    if (pages != 256) begin
+      fail($sformatf("page rate: %0d pages written within 200,000 cycles, expected 256", pages));
+    end
+    else if (span > PAGE_CYCLES_LIMIT * pages) begin
+      fail($sformatf("page rate: %0d cycles a page, above the limit of %0d", span / pages, PAGE_CYCLES_LIMIT));
+    end
+    flush_all(1);
+    dram.ready_percent = saved[0];
+    dram.read_latency_min = saved[1];
+    dram.read_latency_max = saved[2];
+    dram.write_latency_min = saved[3];
+    dram.write_latency_max = saved[4];
+    dram.interleave = saved[5][0];
+    note("case page_rate done");
   endtask
 
   // ------------------------------------------------------------------
@@ -3226,6 +3535,8 @@
       "held_aside": fork case_held_aside(); join
       "run_rotation": fork case_run_rotation(); join
       "lone_park": fork case_lone_park(); join
+      "reset_csr_merge": fork case_reset_csr_merge(); join
+      "page_rate": fork case_page_rate(); join
       "short_reset": fork case_short_reset(); join
       "power_on": fork case_power_on(); join
       "abutting_resets": begin

@@ -155,6 +155,7 @@ module l2p_merger #(
   wire          scan_running;
   wire          pass_start;
   wire          pass_slot;
+  wire          pass_again;
   wire [1:0]    pass_done;
   wire          next_valid;
   wire [21:0]   next_page;
@@ -306,6 +307,7 @@ module l2p_merger #(
     .sweep_done        (sweep_done),
     .pass_start        (pass_start),
     .pass_slot         (pass_slot),
+    .pass_again        (pass_again),
     .pass_done         (pass_done),
     .running           (scan_running),
     .page_a            (page_a),
@@ -341,6 +343,7 @@ module l2p_merger #(
     .scan_running     (scan_running),
     .pass_start       (pass_start),
     .pass_slot        (pass_slot),
+    .pass_again       (pass_again),
     .pass_done        (pass_done),
     .patch_read       (patch_read),
     .patch_write      (patch_write),

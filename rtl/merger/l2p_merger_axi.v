@@ -207,7 +207,9 @@ module l2p_merger_axi (
     end
   end
 
-  // Write addresses run at most one burst ahead of the data.
+  // Grant a write address while earlier bursts owe at most 16 beats. A beat
+  // stops being owed when it enters the W register, so up to three bursts
+  // can be open, the oldest waiting only for its last beat to be taken.
   assign write_base = page_address(map_base, write_page);
   assign write_grant = write_request & ~aw_valid & permit & (beats_owed <= 6'd16);
 

@@ -16,6 +16,7 @@ module l2p_merger_page (
   input  wire         scan_running,
   output wire         pass_start,
   output wire         pass_slot,
+  output wire         pass_again,
   input  wire [1:0]   pass_done,
   input  wire         patch_read,
   input  wire         patch_write,
@@ -68,10 +69,20 @@ module l2p_merger_page (
 
   wire         idle_a;
   wire         idle_b;
+  wire         ready_a;
+  wire         ready_b;
+  wire         track_busy_a;
+  wire         track_busy_b;
+  wire [21:0]  track_page_a;
+  wire [21:0]  track_page_b;
+  wire [21:0]  failed_page_a;
+  wire [21:0]  failed_page_b;
   wire         filled_a;
   wire         filled_b;
   wire         patched_a;
   wire         patched_b;
+  wire         again_a;
+  wire         again_b;
   wire         take_a;
   wire         take_b;
   wire         request_a;
@@ -92,6 +103,8 @@ module l2p_merger_page (
   reg          page_written;
   reg          captured_a;
   reg          captured_b;
+  reg          next_seen;
+  reg          next_clash;
 
   reg          draining;
   reg          drain_slot;
@@ -115,14 +128,29 @@ module l2p_merger_page (
   wire         drain_finish;
   wire [127:0] drain_data;
 
+  // AXI does not order a read after a write of another ID, so a page whose
+  // write still waits for its response is not taken. The compare is
+  // registered and trusted from the second cycle of the next page.
+  always @(posedge clk) begin
+    if (!rst_n)
+      next_seen <= 1'b0;
+    else
+      next_seen <= next_valid & ~take_next;
+  end
+
+  always @(posedge clk) begin
+    next_clash <= (track_busy_a & (track_page_a == next_page)) | (track_busy_b & (track_page_b == next_page));
+  end
+
   // hand the next page to a free slot
-  assign take_a = next_valid & ~halted & idle_a;
-  assign take_b = next_valid & ~halted & ~idle_a & idle_b;
+  assign take_a = next_valid & next_seen & ~next_clash & ~halted & ready_a;
+  assign take_b = next_valid & next_seen & ~next_clash & ~halted & ~ready_a & ready_b;
   assign take_next = take_a | take_b;
 
   // start a pass on a filled slot
   assign pass_start = ~scan_running & (filled_a | filled_b);
   assign pass_slot = ~filled_a;
+  assign pass_again = filled_a ? again_a : again_b;
 
   // route page read data and write responses by ID
   assign page_beat = read_id[4];
@@ -136,9 +164,15 @@ module l2p_merger_page (
     .take           (take_a),
     .take_page      (next_page),
     .page           (page_a),
+    .ready          (ready_a),
     .idle           (idle_a),
     .filled         (filled_a),
     .patched        (patched_a),
+    .again          (again_a),
+    .track_busy     (track_busy_a),
+    .track_page     (track_page_a),
+    .other_busy     (track_busy_b),
+    .other_page     (track_page_b),
     .burst_request  (request_a),
     .burst          (burst_a),
     .burst_grant    (read_grant & request_a),
@@ -161,7 +195,8 @@ module l2p_merger_page (
     .write_error    (write_error),
     .buffer_data    (buffer_a),
     .written        (written_a),
-    .failed         (failed_a)
+    .failed         (failed_a),
+    .failed_page    (failed_page_a)
   );
 
   l2p_merger_slot u_slot_b (
@@ -172,9 +207,15 @@ module l2p_merger_page (
     .take           (take_b),
     .take_page      (next_page),
     .page           (page_b),
+    .ready          (ready_b),
     .idle           (idle_b),
     .filled         (filled_b),
     .patched        (patched_b),
+    .again          (again_b),
+    .track_busy     (track_busy_b),
+    .track_page     (track_page_b),
+    .other_busy     (track_busy_a),
+    .other_page     (track_page_a),
     .burst_request  (request_b),
     .burst          (burst_b),
     .burst_grant    (read_grant & ~request_a),
@@ -197,7 +238,8 @@ module l2p_merger_page (
     .write_error    (write_error),
     .buffer_data    (buffer_b),
     .written        (written_b),
-    .failed         (failed_b)
+    .failed         (failed_b),
+    .failed_page    (failed_page_b)
   );
 
   // page read bursts, slot A first
@@ -306,7 +348,7 @@ module l2p_merger_page (
 
   always @(posedge clk) begin
     if (~halted & (failed_a | failed_b))
-      halt_page <= failed_a ? page_a : page_b;
+      halt_page <= failed_a ? failed_page_a : failed_page_b;
   end
 
   assign busy_a = ~idle_a;

@@ -15,6 +15,7 @@ module l2p_merger_scan #(
   // page passes
   input  wire         pass_start,
   input  wire         pass_slot,
+  input  wire         pass_again,
   output wire [1:0]   pass_done,
   output wire         running,
 
@@ -55,6 +56,7 @@ module l2p_merger_scan #(
   reg                 active;
   reg                 passing;
   reg                 slot;
+  reg                 again;
   reg  [4:0]          row;
   reg  [1:0]          row_bank;
   reg  [2:0]          row_run;
@@ -89,11 +91,14 @@ module l2p_merger_scan #(
   reg  [1:0]          passed;
   reg                 found;
   reg  [21:0]         found_page;
+  reg                 spare;
+  reg  [21:0]         spare_page;
   reg                 dropped;
   reg  [13:0]         drop_location;
 
   wire [3:0]          keep_row;
   wire [3:0]          done_row;
+  wire [3:0]          visit_row;
   wire [2:0]          bank_rows;
   wire [3:0]          reach;
   wire                loaded;
@@ -107,6 +112,9 @@ module l2p_merger_scan #(
   wire [21:0]         staged_page;
   wire                match_a;
   wire                match_b;
+  wire                match_found;
+  wire [3:0]          entry_later;
+  wire                row_end;
   wire                patching;
   wire                stall;
   wire                advance;
@@ -124,8 +132,11 @@ module l2p_merger_scan #(
   assign reach = {1'b0, row_run} + {1'b0, bank_rows};
   assign loaded = reach >= RUN_COUNT;
 
-  // A sweep visits every loaded row, a pass only rows with kept entries.
-  assign row_active = passing ? (|keep_row) : loaded;
+  // A sweep visits every loaded row. A pass visits the kept entries, and
+  // skips the finished ones unless its page is written again, since only
+  // that page can have finished entries.
+  assign visit_row = keep_row & ~(done_row & {4{~again}});
+  assign row_active = passing ? (|visit_row) : loaded;
   assign issuing = active & (row != ROW_COUNT);
 
   // The entry of the head row is counted one-hot, which keeps a decoder off
@@ -151,6 +162,7 @@ module l2p_merger_scan #(
   assign staged_page = staged_tag[23:2];
   assign match_a = staged_page == page_a;
   assign match_b = staged_page == page_b;
+  assign match_found = staged_page == found_page;
 
   // A patch reads the word in one cycle and writes it in the next, so the
   // scan holds for one cycle on every patch.
@@ -158,12 +170,18 @@ module l2p_merger_scan #(
   assign stall = patching & ~phase;
   assign advance = issuing & ~stall;
   assign issue = advance & row_active;
-  assign rotate = advance & (~row_active | entry[3]);
+
+  // A pass leaves a row after the last entry it visits.
+  assign entry_later = {entry[2:0], 1'b0} | {entry[1:0], 2'b0} | {entry[0], 3'b0};
+  assign row_end = entry[3] | (passing & ~(|(visit_row & entry_later)));
+  assign rotate = advance & (~row_active | row_end);
   assign settle = staged & ~stall;
 
-  // The first unfinished entry whose page no slot holds names the next page.
+  // The first two unfinished pages that no slot holds are the next pages,
+  // so a slot that frees up need not wait for the next pass to find one.
   assign keep_now = passing ? staged_keep : (staged_live & ~staged_bad);
-  assign candidate = settle & keep_now & ~staged_done & ~(busy_a & match_a) & ~(busy_b & match_b) & ~found;
+  assign candidate = settle & keep_now & ~staged_done & ~(busy_a & match_a) & ~(busy_b & match_b)
+                   & ~(found & match_found) & ~spare;
   assign dropping = settle & ~passing & staged_bad;
 
   // walk the ring
@@ -197,6 +215,7 @@ module l2p_merger_scan #(
     if (sweep_start | pass_start) begin
       passing <= pass_start;
       slot <= pass_slot;
+      again <= pass_start & pass_again;
       row <= 5'd0;
       row_bank <= 2'd0;
       row_run <= 3'd0;
@@ -264,21 +283,31 @@ module l2p_merger_scan #(
     end
   endgenerate
 
-  // Keep the next page until it is taken. A bucket that is set aside leaves
-  // its page untaken, so the next sweep drops it.
+  // Keep the next pages until they are taken. A bucket that is set aside
+  // leaves its pages untaken, so the next sweep drops them.
   always @(posedge clk) begin
     if (!rst_n) begin
       found <= 1'b0;
+      spare <= 1'b0;
+    end else if (sweep_start) begin
+      found <= 1'b0;
+      spare <= 1'b0;
+    end else if (take_next) begin
+      found <= spare | candidate;
+      spare <= 1'b0;
     end else if (candidate) begin
       found <= 1'b1;
-    end else if (take_next | sweep_start) begin
-      found <= 1'b0;
+      spare <= found;
     end
   end
 
   always @(posedge clk) begin
-    if (candidate)
+    if (take_next & spare)
+      found_page <= spare_page;
+    else if (candidate & (~found | take_next))
       found_page <= staged_page;
+    if (candidate & found & ~take_next)
+      spare_page <= staged_page;
   end
 
   // report dropped entries

@@ -10,9 +10,17 @@ module l2p_merger_slot (
   input  wire         take,
   input  wire [21:0]  take_page,
   output wire [21:0]  page,
+  output wire         ready,
   output wire         idle,
   output wire         filled,
   output wire         patched,
+  output wire         again,
+
+  // pages of both write trackers
+  output wire         track_busy,
+  output wire [21:0]  track_page,
+  input  wire         other_busy,
+  input  wire [21:0]  other_page,
 
   // page read
   output wire         burst_request,
@@ -43,7 +51,8 @@ module l2p_merger_slot (
 
   // outcome
   output wire         written,
-  output wire         failed
+  output wire         failed,
+  output wire [21:0]  failed_page
 );
 
   localparam IDLE    = 3'd0;
@@ -52,7 +61,6 @@ module l2p_merger_slot (
   localparam PASS    = 3'd3;
   localparam PATCHED = 3'd4;
   localparam DRAIN   = 3'd5;
-  localparam WAIT    = 3'd6;
 
   reg  [2:0]   state;
   reg  [21:0]  held_page;
@@ -60,14 +68,27 @@ module l2p_merger_slot (
   reg  [3:0]   bursts;
   reg  [6:0]   beats;
   reg          read_failed;
+
+  reg          tracking;
+  reg  [21:0]  tracked_page;
+  reg  [3:0]   tracked_retries;
   reg  [3:0]   responses;
   reg          write_failed;
 
+  reg          retry_valid;
+  reg          retry_seen;
+  reg          retry_clash;
+  reg  [21:0]  retry_page;
+  reg  [3:0]   retry_count;
+
   wire         filling;
   wire         fill_done;
+  wire         read_retry;
+  wire         read_fault;
   wire         write_done;
-  wire         attempt_failed;
-  wire         retry;
+  wire         write_retry;
+  wire         write_fault;
+  wire         take_retry;
   wire         start_fill;
 
   wire         fill_write;
@@ -79,13 +100,20 @@ module l2p_merger_slot (
   wire [127:0] write_data;
   wire [127:0] sram_data;
 
-  // attempt outcome
+  // read attempt outcome
   assign filling = state == FILL;
   assign fill_done = filling & read_high & (beats == 7'd127);
-  assign write_done = (state == WAIT) & (responses == 4'd8);
-  assign attempt_failed = (fill_done & read_failed) | (write_done & write_failed);
-  assign retry = attempt_failed & (retries != retry_limit) & ~halt;
-  assign start_fill = take | retry;
+  assign read_retry = fill_done & read_failed & (retries < retry_limit) & ~halt;
+  assign read_fault = fill_done & read_failed & (retries >= retry_limit);
+
+  // write attempt outcome
+  assign write_done = tracking & (responses == 4'd8) & ~retry_valid;
+  assign write_retry = write_done & write_failed & (tracked_retries < retry_limit) & ~halt;
+  assign write_fault = write_done & write_failed & (tracked_retries >= retry_limit);
+
+  // A page to write again is read before any new page.
+  assign take_retry = (state == IDLE) & retry_valid & retry_seen & ~retry_clash & ~halt;
+  assign start_fill = take | take_retry | read_retry;
 
   // slot sequence
   always @(posedge clk) begin
@@ -94,13 +122,13 @@ module l2p_merger_slot (
     end else begin
       case (state)
         IDLE: begin
-          if (take)
+          if (take | take_retry)
             state <= FILL;
         end
         FILL: begin
           if (fill_done & ~read_failed)
             state <= FILLED;
-          else if (fill_done & ~retry)
+          else if (fill_done & ~read_retry)
             state <= IDLE;
         end
         FILLED: begin
@@ -117,12 +145,6 @@ module l2p_merger_slot (
         end
         DRAIN: begin
           if (drain_end)
-            state <= WAIT;
-        end
-        WAIT: begin
-          if (retry)
-            state <= FILL;
-          else if (write_done)
             state <= IDLE;
         end
         default: begin
@@ -132,12 +154,15 @@ module l2p_merger_slot (
     end
   end
 
-  // page and retry count
+  // page and attempt count
   always @(posedge clk) begin
     if (take) begin
       held_page <= take_page;
       retries <= 4'd0;
-    end else if (retry) begin
+    end else if (take_retry) begin
+      held_page <= retry_page;
+      retries <= retry_count;
+    end else if (read_retry) begin
       retries <= retries + 4'd1;
     end
   end
@@ -158,15 +183,54 @@ module l2p_merger_slot (
     end
   end
 
-  // write responses
+  // The buffer is free once its page has drained, because a failed write
+  // reads the page again. The write tracker counts the eight responses from
+  // the start of the drain, and the next drain waits for the tracker. A
+  // tracker that is done holds its outcome while the retry register is full.
+  always @(posedge clk) begin
+    if (!rst_n)
+      tracking <= 1'b0;
+    else if (drain_end)
+      tracking <= 1'b1;
+    else if (write_done)
+      tracking <= 1'b0;
+  end
+
   always @(posedge clk) begin
     if (drain_start) begin
+      tracked_page <= held_page;
+      tracked_retries <= retries;
       responses <= 4'd0;
       write_failed <= 1'b0;
     end else if (write_response) begin
       responses <= responses + 4'd1;
       write_failed <= write_failed | write_error;
     end
+  end
+
+  // keep a failed write for another attempt, dropped when the bucket halts
+  always @(posedge clk) begin
+    if (!rst_n)
+      retry_valid <= 1'b0;
+    else if (write_retry)
+      retry_valid <= 1'b1;
+    else if (take_retry | halt)
+      retry_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (write_retry) begin
+      retry_page <= tracked_page;
+      retry_count <= tracked_retries + 4'd1;
+    end
+  end
+
+  // AXI does not order a read after a write of another ID, so the retry
+  // waits while the other tracker still writes the same page. The compare
+  // is registered and trusted from the second cycle of the retry.
+  always @(posedge clk) begin
+    retry_seen <= retry_valid;
+    retry_clash <= other_busy & (other_page == retry_page);
   end
 
   // Page beat k fills words 2k and 2k+1, low half first. Patches and the
@@ -198,13 +262,18 @@ module l2p_merger_slot (
   );
 
   assign page = held_page;
-  assign idle = state == IDLE;
+  assign ready = (state == IDLE) & ~retry_valid;
+  assign idle = (state == IDLE) & ~tracking & ~retry_valid;
   assign filled = state == FILLED;
-  assign patched = state == PATCHED;
+  assign patched = (state == PATCHED) & ~tracking;
+  assign again = retries != 4'd0;
+  assign track_busy = tracking;
+  assign track_page = tracked_page;
   assign burst_request = filling & (bursts != 4'd8);
   assign burst = bursts[2:0];
   assign buffer_data = sram_data;
   assign written = write_done & ~write_failed;
-  assign failed = attempt_failed & (retries == retry_limit);
+  assign failed = read_fault | write_fault;
+  assign failed_page = write_fault ? tracked_page : held_page;
 
 endmodule

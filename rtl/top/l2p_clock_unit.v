@@ -9,6 +9,7 @@ module l2p_clock_unit (
   output wire csr_phase,
   output wire core_rst_n,
   output wire csr_domain_rst_n,
+  output wire joint_rst_n,
   output wire csr_channel_rst_n,
   output wire csr_channels_closed,
   output wire tracker_rst_n
@@ -65,6 +66,7 @@ module l2p_clock_unit (
   assign csr_phase = phase;
   assign core_rst_n = rst_sample_n & ~joint_hold;
   assign csr_domain_rst_n = csr_rst_sample_n & ~joint_hold;
+  assign joint_rst_n = ~joint_hold;
   assign csr_channel_rst_n = csr_rst_n & ~joint_hold_first;
   assign csr_channels_closed = joint_hold;
   assign tracker_rst_n = ~both_in_reset;

@@ -7,6 +7,7 @@ module l2p_csr #(
   input  wire         csr_clk,
   input  wire         channel_rst_n,
   input  wire         csr_domain_rst_n,
+  input  wire         joint_rst_n,
   input  wire         channels_closed,
 
   // AXI4-Lite slave
@@ -151,11 +152,8 @@ module l2p_csr #(
   // write the fields
   always @(posedge csr_clk) begin
     if (!csr_domain_rst_n) begin
-      merge_pause <= 1'b0;
       full_threshold <= 3'd2;
       retry_limit <= 4'd3;
-      map_base_low <= 20'd0;
-      map_base_high <= 8'd0;
       inject_bit0 <= 6'd0;
       inject_bit1 <= 6'd0;
       inject_flip <= 2'd0;
@@ -192,6 +190,15 @@ module l2p_csr #(
         inject_flip <= write_data[17:16];
         inject_bank <= write_data[21:20];
       end
+    end
+
+    // MAP_BASE and merge_pause take only the joint reset, because the merger
+    // forms its DRAM addresses from MAP_BASE during a merge and firmware
+    // pauses merges to change it.
+    if (!joint_rst_n) begin
+      merge_pause <= 1'b0;
+      map_base_low <= 20'd0;
+      map_base_high <= 8'd0;
     end
   end
 

@@ -83,6 +83,7 @@ module l2p_top (
   wire          csr_clk;
   wire          core_rst_n;
   wire          csr_domain_rst_n;
+  wire          joint_rst_n;
   wire          csr_channel_rst_n;
   wire          csr_channels_closed;
   wire          tracker_rst_n;
@@ -314,6 +315,7 @@ module l2p_top (
     .csr_phase           (csr_phase),
     .core_rst_n          (core_rst_n),
     .csr_domain_rst_n    (csr_domain_rst_n),
+    .joint_rst_n         (joint_rst_n),
     .csr_channel_rst_n   (csr_channel_rst_n),
     .csr_channels_closed (csr_channels_closed),
     .tracker_rst_n       (tracker_rst_n)
@@ -324,6 +326,7 @@ module l2p_top (
     .csr_clk            (csr_clk),
     .channel_rst_n      (csr_channel_rst_n),
     .csr_domain_rst_n   (csr_domain_rst_n),
+    .joint_rst_n        (joint_rst_n),
     .channels_closed    (csr_channels_closed),
     .csr_awaddr         (csr_awaddr),
     .csr_awvalid        (csr_awvalid),
