@@ -344,6 +344,21 @@ wait for the next pass. A pass visits only the kept entries that are not
 yet patched, because no other entry can belong to a page read for the first
 time. The pass of a page that is read again visits every kept entry.
 
+The sweep also keeps a 6-bit hint of each entry's page, which is page bits
+5:0 XOR page bits 11:6. While both next pages are held, a pass skips the
+entries whose hint differs from that of its own page, because none of them
+can be patched and no further next page is wanted. A pass that starts while
+both are held cannot be the last one of the bucket, since each held page is
+passed later. The last pass therefore visits every unfinished entry, and the
+bucket ends only after it has found none that no slot holds.
+
+At the start of a pass the scan marks the entries that it will visit and
+that carry the hint of its page. Once every marked entry has been issued and
+none of them waits for its patch, the pass is reported done and the slot
+goes to ``PATCHED``. The ring goes on turning back to its first row, and the
+next pass, the next sweep and the end of the bucket wait for it. Entries
+staged after the report never patch, because the slot may already drain.
+
 A page write is owned by the slot's write tracker from the start of its
 drain. Once the drain ends, the buffer is free and the slot takes its next
 page at once, because a failed write reads the page again. The tracker
@@ -382,13 +397,26 @@ while its retry register is full.
      - The buffer is read out as eight write bursts. The slot returns to
        ``IDLE`` when the last beat has been handed to the AXI port.
 
-Within a bucket a slot spends about 264 cycles filling, 20 to 40 cycles
-on the pass and 257 cycles draining, and the two slots overlap the fill of
-one with the drain of the other. A page is then written about every 276
-cycles, as long as DRAM answers a write within about 300 cycles. At the end
-of a bucket the last page drains alone, and the next bucket's first page is
-read only after that write has its response, which costs about one page
-time plus the write latency for each bucket.
+Within a bucket a slot spends about 264 cycles filling, 7 to 25 cycles on
+the pass and 257 cycles draining, and the two slots overlap the fill of one
+with the drain of the other. A page is then written about every 270 cycles,
+as long as DRAM answers a write within about 300 cycles. At the end of a
+bucket the last page drains alone, and the next bucket's first page is read
+only after that write has its response, the settling time below has passed
+and the sweep has found the page. With DRAM answering after four cycles this
+adds about 300 cycles to each bucket, so with 32 pages in each bucket a page
+is written about every 279 cycles.
+
+After every retire or set-aside the merger waits seven cycles before it
+takes the next bucket, because the banks keep offering a bucket until the
+retire or the mark reaches their offer register. A bucket read again too
+early would only find its rows empty.
+
+The write port serves one slot at a time, chosen in turns. The choice stays
+on a slot whose page is in its pass or patched, so its drain starts in the
+cycle after the pass is reported. It moves to the other slot when that
+slot's page is patched, and alternates every three cycles while neither
+slot wants it.
 
 A patched page is checked against the miss reads once the write port is
 free and the slot is chosen, which is the moment its write becomes ready.
@@ -406,9 +434,7 @@ lowered ``RETRY_LIMIT`` allows fails at its next failed attempt. Once the
 bucket is marked failed, no further page of it is taken, the retry
 registers are cleared, no failed attempt is repeated, and the pages already
 started finish. The merger then sends ``mg_retire_aside`` with
-``mg_retire_valid`` to every bank instead of the retire. It waits seven
-cycles before it takes the next bucket, because the banks keep offering a
-bucket until the mark reaches their offer register.
+``mg_retire_valid`` to every bank instead of the retire.
 
 Front end
 ---------
@@ -499,8 +525,13 @@ again. The divider cannot see ``csr_rst_n`` rise while it is stopped.
        ``joint_hold`` is set
    * - ``csr_domain_rst_n``
      - output
-     - reset of the register fields, low while ``csr_rst_sample_n`` is low
-       or ``joint_hold`` is set
+     - reset of the register fields other than ``MAP_BASE`` and
+       ``merge_pause``, low while ``csr_rst_sample_n`` is low or
+       ``joint_hold`` is set
+   * - ``joint_rst_n``
+     - output
+     - reset of ``MAP_BASE`` and ``merge_pause``, low while ``joint_hold``
+       is set, so a CSR reset alone keeps them
    * - ``csr_channel_rst_n``
      - output
      - reset of the AXI4-Lite handshake registers, low while the

@@ -247,6 +247,7 @@ module l2p_merger #(
     .fault             (fault),
     .pages_idle        (pages_idle),
     .next_valid        (next_valid),
+    .scan_running      (scan_running),
     .sweep_start       (sweep_start),
     .sweep_done        (sweep_done),
     .evt_busy          (evt_busy),

@@ -31,6 +31,7 @@ module l2p_merger_bucket (
   input  wire          fault,
   input  wire          pages_idle,
   input  wire          next_valid,
+  input  wire          scan_running,
   output wire          sweep_start,
   input  wire          sweep_done,
 
@@ -110,8 +111,9 @@ module l2p_merger_bucket (
   assign load = in_row_valid & ~in_row_empty & {4{state == READ}};
   assign finished_next = finished | (in_row_valid & in_row_last);
   // A bucket with a failed page is set aside instead of retired, once the
-  // pages already started have finished.
-  assign finish = (state == PAGES) & pages_idle & (~next_valid | fault);
+  // pages already started have finished. A pass reports to its slot before
+  // the ring has turned back, so the end also waits for the scan.
+  assign finish = (state == PAGES) & pages_idle & ~scan_running & (~next_valid | fault);
   assign retire_now = finish & ~fault & (|count);
   assign aside_now = finish & fault;
 
@@ -150,12 +152,13 @@ module l2p_merger_bucket (
     end
   end
 
-  // The banks still offer a bucket for a few cycles after its set-aside
-  // mark is sent, so wait until those offers have passed.
+  // The banks still offer a bucket for a few cycles after its retire or
+  // set-aside mark is sent, so wait until those offers have passed rather
+  // than read the bucket again.
   always @(posedge clk) begin
     if (!rst_n)
       settle <= 3'd0;
-    else if (aside_now)
+    else if (finish)
       settle <= 3'd7;
     else if (settle != 3'd0)
       settle <= settle - 3'd1;

@@ -81,6 +81,8 @@ module l2p_merger_page (
   wire         filled_b;
   wire         patched_a;
   wire         patched_b;
+  wire         due_a;
+  wire         due_b;
   wire         again_a;
   wire         again_b;
   wire         take_a;
@@ -120,6 +122,8 @@ module l2p_merger_page (
 
   wire         choice_patched;
   wire         choice_captured;
+  wire         choice_due;
+  wire         choice_other;
   wire         choice_turn;
   wire         choice_settled;
   wire         drain_begin;
@@ -168,6 +172,7 @@ module l2p_merger_page (
     .idle           (idle_a),
     .filled         (filled_a),
     .patched        (patched_a),
+    .due            (due_a),
     .again          (again_a),
     .track_busy     (track_busy_a),
     .track_page     (track_page_a),
@@ -211,6 +216,7 @@ module l2p_merger_page (
     .idle           (idle_b),
     .filled         (filled_b),
     .patched        (patched_b),
+    .due            (due_b),
     .again          (again_b),
     .track_busy     (track_busy_b),
     .track_page     (track_page_b),
@@ -251,15 +257,19 @@ module l2p_merger_page (
   // A patched page is written once the miss reads of it that were queued
   // or outstanding when it was first checked have returned. Later ones are
   // not waited for, so steady misses cannot hold the write. The miss check
-  // of a page takes two cycles, so the choice of slot is held for three and
-  // alternates so that a blocked page does not hold up the other slot.
+  // of a page takes two cycles, so the choice of slot is held for three.
+  // The choice stays on a slot whose page is in its pass or patched, so the
+  // drain can start as the pass ends, and moves on when the other page is
+  // patched, so a blocked page does not hold up the other slot.
   assign choice_patched = choice ? patched_b : patched_a;
+  assign choice_due = choice ? due_b : due_a;
+  assign choice_other = choice ? patched_a : patched_b;
   assign choice_captured = choice ? captured_b : captured_a;
   assign check_page = choice ? page_b : page_a;
   assign check_slot = choice;
   assign check_capture = choice_settled & choice_patched & ~choice_captured;
   assign drain_begin = ~draining & choice_settled & choice_patched & ~check_blocked;
-  assign choice_turn = ~draining & ~drain_begin & choice_settled;
+  assign choice_turn = ~draining & ~drain_begin & choice_settled & (~choice_due | choice_other);
   assign choice_settled = choice_age == 2'd2;
 
   // Each beat takes a read of its low half, a read of its high half, and a

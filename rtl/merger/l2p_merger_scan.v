@@ -52,6 +52,7 @@ module l2p_merger_scan #(
   localparam [3:0] RUN_COUNT = RUNS;
   localparam [4:0] ROW_COUNT = ROWS;
   localparam [2:0] LAST_RUN = RUNS - 1;
+  localparam HINT = 6;
 
   reg                 active;
   reg                 passing;
@@ -63,6 +64,8 @@ module l2p_merger_scan #(
   reg  [3:0]          entry;
   reg  [4*ROWS-1:0]   entry_keep;
   reg  [4*ROWS-1:0]   entry_done;
+  reg  [HINT*4*ROWS-1:0] entry_hint;
+  reg  [4*ROWS-1:0]   entry_mine;
 
   reg                 fetched;
   reg  [63:0]         fetched_code;
@@ -72,6 +75,7 @@ module l2p_merger_scan #(
   reg  [2:0]          fetched_run;
   reg                 fetched_keep;
   reg                 fetched_done;
+  reg                 fetched_mine;
 
   reg                 staged;
   reg  [4:0]          staged_row;
@@ -85,19 +89,25 @@ module l2p_merger_scan #(
   reg                 staged_keep;
   reg                 staged_done;
   reg                 staged_own;
+  reg                 staged_mine;
   reg                 phase;
 
   reg                 swept;
   reg  [1:0]          passed;
+  reg                 reported;
   reg                 found;
   reg  [21:0]         found_page;
   reg                 spare;
   reg  [21:0]         spare_page;
+  reg                 crowded;
   reg                 dropped;
   reg  [13:0]         drop_location;
 
   wire [3:0]          keep_row;
   wire [3:0]          done_row;
+  wire [3:0]          mine_row;
+  wire [HINT-1:0]     pass_hint;
+  wire [HINT-1:0]     staged_hint;
   wire [3:0]          visit_row;
   wire [2:0]          bank_rows;
   wire [3:0]          reach;
@@ -123,19 +133,22 @@ module l2p_merger_scan #(
   wire                keep_now;
   wire                candidate;
   wire                dropping;
+  wire                pass_over;
   wire [6:0]          flag_index;
 
   // flags and load state of the head row
   assign keep_row = entry_keep[4*row +: 4];
   assign done_row = entry_done[4*row +: 4];
+  assign mine_row = entry_mine[4*row +: 4];
   assign bank_rows = row_count[3*row_bank +: 3];
   assign reach = {1'b0, row_run} + {1'b0, bank_rows};
   assign loaded = reach >= RUN_COUNT;
 
   // A sweep visits every loaded row. A pass visits the kept entries, and
   // skips the finished ones unless its page is written again, since only
-  // that page can have finished entries.
-  assign visit_row = keep_row & ~(done_row & {4{~again}});
+  // that page can have finished entries. While both next pages are held, a
+  // pass also skips the entries whose page hint differs from its own page.
+  assign visit_row = keep_row & ~(done_row & {4{~again}}) & (mine_row | {4{~crowded}});
   assign row_active = passing ? (|visit_row) : loaded;
   assign issuing = active & (row != ROW_COUNT);
 
@@ -155,7 +168,9 @@ module l2p_merger_scan #(
   );
 
   // The page of a pass stays in its slot for the whole pass, so the match
-  // that decides a patch is formed while the entry is staged.
+  // that decides a patch is formed while the entry is staged. No entry
+  // staged after the slot's part of the pass patches, because the slot may
+  // be draining by then.
   assign own_page = slot ? page_b : page_a;
 
   // compare the staged entry with the pages in flight
@@ -177,6 +192,12 @@ module l2p_merger_scan #(
   assign rotate = advance & (~row_active | row_end);
   assign settle = staged & ~stall;
 
+  // The slot's part of a pass is over once every entry with its page hint
+  // has been issued and none of them is still on its way to a patch. The
+  // ring then turns back to its first row without the slot.
+  assign pass_over = active & passing & ~reported & ~(|entry_mine)
+                   & ~(fetched & fetched_mine) & ~(staged & staged_mine);
+
   // The first two unfinished pages that no slot holds are the next pages,
   // so a slot that frees up need not wait for the next pass to find one.
   assign keep_now = passing ? staged_keep : (staged_live & ~staged_bad);
@@ -193,20 +214,24 @@ module l2p_merger_scan #(
       phase <= 1'b0;
       swept <= 1'b0;
       passed <= 2'b00;
+      reported <= 1'b0;
     end else begin
       swept <= 1'b0;
-      passed <= 2'b00;
+      passed <= {pass_over & slot, pass_over & ~slot};
       phase <= stall;
       if (~stall) begin
         fetched <= issue;
         staged <= fetched;
       end
+      if (sweep_start | pass_start)
+        reported <= 1'b0;
+      else if (pass_over)
+        reported <= 1'b1;
       if (sweep_start | pass_start) begin
         active <= 1'b1;
       end else if (active & ~issuing & ~fetched & ~staged) begin
         active <= 1'b0;
         swept <= ~passing;
-        passed <= {passing & slot, passing & ~slot};
       end
     end
   end
@@ -244,6 +269,7 @@ module l2p_merger_scan #(
       fetched_run <= head_run;
       fetched_keep <= |(keep_row & entry);
       fetched_done <= |(done_row & entry);
+      fetched_mine <= |(mine_row & entry);
     end
   end
 
@@ -259,9 +285,21 @@ module l2p_merger_scan #(
       staged_bad <= uncorrectable;
       staged_keep <= fetched_keep;
       staged_done <= fetched_done;
-      staged_own <= decoded[55:34] == own_page;
+      staged_own <= (decoded[55:34] == own_page) & ~reported;
+      staged_mine <= fetched_mine;
     end
   end
+
+  // Fold the page number into a short hint. Entries of one page share it.
+  function [HINT-1:0] page_hint;
+    input [21:0] page;
+    begin
+      page_hint = page[5:0] ^ page[11:6];
+    end
+  endfunction
+
+  assign pass_hint = page_hint(pass_slot ? page_b : page_a);
+  assign staged_hint = page_hint(staged_page);
 
   // entry flags
   assign flag_index = {staged_row, staged_entry};
@@ -280,24 +318,39 @@ module l2p_merger_scan #(
             entry_done[f] <= 1'b1;
         end
       end
+
+      always @(posedge clk) begin
+        if (settle & ~passing & (flag_index == f))
+          entry_hint[HINT*f +: HINT] <= staged_hint;
+        if (pass_start)
+          entry_mine[f] <= entry_keep[f] & ~(entry_done[f] & ~pass_again) & (entry_hint[HINT*f +: HINT] == pass_hint);
+        else if (issue & (row == f / 4) & entry[f % 4])
+          entry_mine[f] <= 1'b0;
+      end
     end
   endgenerate
 
   // Keep the next pages until they are taken. A bucket that is set aside
-  // leaves its pages untaken, so the next sweep drops them.
+  // leaves its pages untaken, so the next sweep drops them. The walk reads
+  // found and spare both held from a register of its own, which keeps a gate
+  // off the path to the ring's clock gates.
   always @(posedge clk) begin
     if (!rst_n) begin
       found <= 1'b0;
       spare <= 1'b0;
+      crowded <= 1'b0;
     end else if (sweep_start) begin
       found <= 1'b0;
       spare <= 1'b0;
+      crowded <= 1'b0;
     end else if (take_next) begin
       found <= spare | candidate;
       spare <= 1'b0;
+      crowded <= 1'b0;
     end else if (candidate) begin
       found <= 1'b1;
       spare <= found;
+      crowded <= found;
     end
   end
 

@@ -14,6 +14,7 @@ module l2p_merger_slot (
   output wire         idle,
   output wire         filled,
   output wire         patched,
+  output wire         due,
   output wire         again,
 
   // pages of both write trackers
@@ -266,6 +267,7 @@ module l2p_merger_slot (
   assign idle = (state == IDLE) & ~tracking & ~retry_valid;
   assign filled = state == FILLED;
   assign patched = (state == PATCHED) & ~tracking;
+  assign due = (state == PASS) | (state == PATCHED);
   assign again = retries != 4'd0;
   assign track_busy = tracking;
   assign track_page = tracked_page;
