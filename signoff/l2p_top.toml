@@ -69,4 +69,4 @@ reason = "scan flops are swapped in and chains stitched by placement after synth
 [[coverage.exclude]]
 module = "l2p_merger_slot"
 text = ["default: begin"]
-reason = "the staging buffer's state register resets to IDLE and every transition goes to one of the seven named states, so no input reaches the unused code 7"
+reason = "the staging buffer's state register resets to IDLE and every transition goes to one of the six named states, so no input reaches the unused codes 6 and 7"

@@ -89,9 +89,10 @@ global_route -start_incremental
 detailed_placement
 finish_incremental_route 5_2_grt_final_repair
 
-# ASAP7's technology LEF states no antenna rules, so this is expected to
-# find nothing
-repair_antennas -iterations 3
+# No antenna repair: ASAP7's technology LEF states no antenna rules and
+# the platform has no diode cell. In run top-28 the incremental route
+# before it ended with congestion, and the parasitics estimate after
+# repair_antennas then found no global routes (EST-0005).
 check_placement -verbose
 global_connect
 
