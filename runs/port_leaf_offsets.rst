@@ -299,6 +299,56 @@ bank-18's and merger-22's final views): 756 points, 378 on each rail, the
 same as top-27's floorplan, and ``make check-power-sources-l2p_top``
 passes against it.
 
+Merger-25: plain buffers for the hold misses at the tree stage
+--------------------------------------------------------------
+
+The tree stage's delay-cell mend left 515 bank input registers short of
+hold (run merger-22's log, for example ``load_data[1004]`` at -9.2 ps of
+hold with 55.6 ps of setup slack), because an HB1 takes about three times
+its fast delay at the slow corner. Merger-25 added a second mend with
+plain buffers (BUFx4f, BUFx2, BUFx4, their delays at both corners from
+the leaf balance table) after every call of the delay-cell mend, in the
+merger's clock settings only. It ran at 6 threads from merger-22's
+placement on the same RTL (``runs/excerpts/merger25_plain_buffer_trial.diff``,
+applies with ``patch -p1`` at commit bfb00ad).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage (placement estimate)
+     - merger-22
+     - merger-25
+   * - Plain buffers put in
+     - 0
+     - 1,137 (4 pins left)
+   * - Setup at SS
+     - -16.1 ps, TNS -27.6 ps
+     - -34.7 ps, TNS -2,690.7 ps
+   * - Hold at FF
+     - -10.6 ps, TNS -3,417.6 ps
+     - +3.3 ps, TNS 0
+
+Hold was met, but the buffers cost more setup than their table said. On
+the worst path (``bank1_row_data[46]`` into ``load_data[302]``) a BUFx4
+behind an HB1 took 47.9 ps at SS against the 31.8 ps assumed, because the
+HB1's 48 ps edge slows it, and the register's setup time rose to 34.5 ps.
+At global route the setup repair removed 464 of the buffers again, the
+delay-cell mend found 1,114 pins short, and the buffer mend put 487 back
+with 627 left. The incremental global route after it had not ended after
+about 15 minutes and the run was stopped. The change is not adopted.
+
+The trial shows that the bank input registers have no window at the
+placement estimate: with hold met at the flow's 10 ps margin, setup
+misses by about 35 ps. Cells at the registers cannot close both, so the
+next step is in the budgets. The merger's bank row inputs take a minimum
+input delay of 0 from the register nearest the mean clock arrival, while
+in the top each is launched by a register, a relay row register for
+banks 0 and 2 and the bank's own port register for banks 1 and 3, so its
+real earliest arrival is that register's clock to output and its wire,
+not 0 (not measured here). A minimum budget for those inputs, met by the top
+and checked by flat timing, would give the merger's registers the hold
+that they now lack.
+
 Not run
 -------
 
