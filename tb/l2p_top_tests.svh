@@ -1818,7 +1818,7 @@
     int bank;
     bit ok;
 
-    cycle_limit = 150000;
+    cycle_limit = 300000;
     base_page = 22'h00A000 + 22'($urandom_range(4095));
 
     // Check reset values
@@ -1998,6 +1998,7 @@
 
     fork case_crowded_park(); join
     fork case_lone_park(); join
+    fork case_open_row_merge(); join
     finish_run(1);
   endtask
 
@@ -3154,6 +3155,129 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Merge that leaves the active row behind
+
+  // Look up LBAs and compare each answer with the PPA expected when it was sent
+  task automatic expect_lookups(bit [31:0] lbas[$], bit [2:0] status, string what);
+    longint ids[$];
+    bit [31:0] expected[$];
+    foreach (lbas[i]) begin
+      expected.push_back(expected_now(lbas[i]));
+      ids.push_back(lookup(lbas[i]));
+    end
+    foreach (ids[i]) begin
+      expect_answer(ids[i], status, $sformatf("%s: lookup of LBA %08h", what, lbas[i]));
+      if (board.ppa_of.exists(ids[i]) && board.ppa_of[ids[i]] != expected[i]) begin
+        fail($sformatf("%s: lookup of LBA %08h answered %08h, expected %08h", what, lbas[i], board.ppa_of[ids[i]], expected[i]));
+      end
+    end
+  endtask
+
+  // Every bucket of every bank seals all but its last row and starts that
+  // row with two deltas. The merges retire only the sealed rows, so oldest
+  // must move onto the row they leave. Updates of the two LBAs must then
+  // overwrite them in that row, and once it seals, the next delta must go
+  // into the first row the merge freed. Lookups and the flush must give the
+  // newest PPAs, and the flush must leave no row of the bucket behind.
+  task automatic case_open_row_merge();
+    journal_bucket jb;
+    bit [21:0] page;
+    bit [31:0] open_lbas[$];
+    bit [31:0] first_lbas[$];
+    bit [31:0] fresh_lbas[$];
+    bit [31:0] all_lbas[$];
+    bit [31:0] lba;
+    bit [31:0] merged;
+    bit [31:0] count;
+    bit [31:0] last;
+    bit [31:0] status;
+    longint start;
+    int quiet;
+    int fill;
+
+    note("case open_row_merge: merges retire the sealed rows of every bucket and leave its active row");
+    page = 22'h016000 + 22'($urandom_range(4095));
+    fill = 4 * (model.runs - 1);
+    flush_all(1);
+    set_pause(1);
+
+    // Seal all rows but the last and start it
+    for (int n = 0; n < fill + 2; n++) begin
+      for (int bucket = 0; bucket < 64; bucket++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          lba = lba_at(bank, bucket, page + 22'(n / 4), n % 4);
+          void'(update(lba));
+          all_lbas.push_back(lba);
+          if (n >= fill) begin
+            open_lbas.push_back(lba);
+          end
+          if (n == fill) begin
+            first_lbas.push_back(lba);
+          end
+        end
+      end
+    end
+    wait_quiet();
+    foreach (open_lbas[i]) begin
+      jb = model.bucket_for(open_lbas[i]);
+      if (jb.sealed != model.runs - 1 || jb.used_in_row(jb.active_row()) != 2) begin
+        fail($sformatf("bench: bucket of LBA %08h holds %0d sealed rows and %0d deltas in its active row, expected %0d and 2",
+                       open_lbas[i], jb.sealed, jb.used_in_row(jb.active_row()), model.runs - 1));
+      end
+    end
+
+    // Merge the sealed rows, then pause before any new insert
+    reg_read(REG_CNT_MERGED, merged);
+    note($sformatf("merge of the sealed rows of 64 buckets, %0d deltas held", model.journal_size()));
+    set_pause(0);
+    start = bench_log_pkg::cycle;
+    last = merged;
+    quiet = 0;
+    while (quiet < 2) begin
+      cycles(100);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_CNT_MERGED, count);
+      quiet = (count >= merged + 64 && count == last && !status[STATUS_MERGE_BUSY]) ? quiet + 1 : 0;
+      last = count;
+      if (bench_log_pkg::cycle - start > 100000) begin
+        fail($sformatf("merge of the sealed rows: CNT_MERGED up by %0d after %0d cycles, expected 64", count - merged, bench_log_pkg::cycle - start));
+        break;
+      end
+    end
+    set_pause(1);
+    wait_status(STATUS_MERGE_BUSY, 0, 20000, "end of the merges of the sealed rows");
+    note($sformatf("sealed rows merged in %0d cycles, CNT_MERGED up by %0d", bench_log_pkg::cycle - start, count - merged));
+    expect_lookups(open_lbas, ST_HIT, "active row after the merge");
+
+    // Overwrite the active row, then seal it and reuse a freed row
+    foreach (open_lbas[i]) begin
+      void'(update(open_lbas[i]));
+    end
+    for (int n = 0; n < 3; n++) begin
+      for (int bucket = 0; bucket < 64; bucket++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          lba = lba_at(bank, bucket, page + 22'(model.runs), n);
+          void'(update(lba));
+          fresh_lbas.push_back(lba);
+          all_lbas.push_back(lba);
+        end
+      end
+    end
+    foreach (first_lbas[i]) begin
+      void'(update(first_lbas[i]));
+    end
+    wait_quiet();
+    expect_lookups(open_lbas, ST_HIT, "overwritten and wrapped rows");
+    expect_lookups(fresh_lbas, ST_HIT, "overwritten and wrapped rows");
+
+    // Flush the two rows, oldest first, and find the LBAs in the map alone
+    flush_all(1);
+    expect_in_dram(all_lbas, "delta after the flush of the wrapped rows");
+    expect_lookups(open_lbas, ST_MAP, "emptied bucket after the flush");
+    note("case open_row_merge done");
+  endtask
+
+  // ------------------------------------------------------------------
   // A parked insert after the last merge
 
   // One insert per bank is parked on a bucket that is then merged alone.
@@ -3534,6 +3658,7 @@
       "crowded_park": fork case_crowded_park(); join
       "held_aside": fork case_held_aside(); join
       "run_rotation": fork case_run_rotation(); join
+      "open_row_merge": fork case_open_row_merge(); join
       "lone_park": fork case_lone_park(); join
       "reset_csr_merge": fork case_reset_csr_merge(); join
       "page_rate": fork case_page_rate(); join
