@@ -594,7 +594,18 @@ through a 128-bit staging port, which is 256 cycles to fill and 256 cycles
 to drain. With the two staging SRAMs alternating, the merger finishes about
 one page every 256 cycles and moves 16 bytes per cycle in each direction
 (14.4 GB/s at 900 MHz). Random updates land one to a page, so after the
-journal fills they are accepted at about one per 256 cycles. Updates to
+journal fills they are accepted at about one per 256 cycles.
+
+The staging SRAM has one port, so a buffer's turn is its fill, the patch
+pass over the page's entries and its drain, and the two buffers give one
+page about every 270 cycles within a bucket. Each bucket adds a short
+change-over. The bench holds the rate to 282 cycles a page (256 with a 10%
+margin) over 256 pages in eight buckets with a DRAM that answers after 4
+cycles, and measures 279. That case stays within 282 cycles while DRAM
+answers a page write within about 100 cycles, and reads 285 cycles at 200
+and 298 at 300. With random updates and the journal full, about 22 pages
+make a bucket, and a page is written, and an update accepted, about every
+284 cycles with a 4-cycle DRAM. Updates to
 neighbouring LBAs share pages. A page holds four LBAs of each bucket in
 every bank, so one page write can carry up to 16 entries of a bucket.
 

@@ -682,3 +682,53 @@ record of each run that decided something is named in the last column.
      - 23,712 after round 0, 5,004 after round 1 (router)
      - not read
      - port_leaf_offsets
+   * - bank-19
+     - ``l2p_bank``
+     - bank-18's flow from an empty build folder on a replaced build machine, 8 threads, whole sign-off on the bench of commit bfb00ad (SIGNOFF PASS)
+     - +3.1 (sign-off)
+     - 0 (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 4,373.7 (sign-off)
+     - map_base_page_rate
+   * - merger-25
+     - ``l2p_merger``
+     - trial from merger-22's placement, 6 threads: plain buffers after the delay cells for the hold misses at the tree stage and at global route; the incremental global route after the buffers was stopped
+     - -34.7 (tree stage)
+     - -2,690.7 (tree stage)
+     - +3.3 (tree stage)
+     - not reached
+     - not routed
+     - 4,773.3 (tree stage)
+     - port_leaf_offsets
+   * - merger-26a
+     - ``l2p_merger``
+     - first pass of merger-26, on the RTL with write trackers (commit edacf40), 6 threads: global route missed the floor on the bucket outputs (``bank2_read_bucket[0]``), and a route trial from it was stopped for the next RTL
+     - -38.2 (global route)
+     - -98.5 (global route)
+     - -25.7 (global route)
+     - 0
+     - not routed
+     - not read
+     - map_base_page_rate
+   * - top-28
+     - ``l2p_top``
+     - the top with ``joint_rst_n`` on bank-19's final views and the merger's global-route views of commit edacf40, 5 threads: the global route stage stopped on EST-0005 after its last incremental route ended with congestion
+     - 0.0 (tree stage)
+     - 0.0 (tree stage)
+     - +9.2 (tree stage)
+     - congestion after the last repair
+     - not routed
+     - 6,084.0 (tree stage)
+     - map_base_page_rate
+   * - merger-26
+     - ``l2p_merger``
+     - the RTL with page hints (commit 84a0c4d) from synthesis, 6 threads, route floor at -30 ps, final stage from the route database, whole sign-off on commit 4000412
+     - -37.6 (sign-off, func SS)
+     - -293.2 (sign-off)
+     - -29.8 at FF (sign-off, 816 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - 5,089.3 (sign-off)
+     - map_base_page_rate
