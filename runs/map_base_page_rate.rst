@@ -207,3 +207,85 @@ clock slew and port skew rows of ``signoff/pending`` had nothing left
 under them, and the recorded figures (``runs/signoff.csv``) were those of
 the old RTL. The rows were replaced by merger-26's misses, and the run was
 made again with ``--record``.
+
+Top-29 ran the top of commit 84a0c4d on bank-19's final views and
+merger-26's global-route views (6 threads), without the antenna repair.
+Its global route had no overflow, and each incremental route after it
+ended without congestion, but setup missed the floor of -20 ps on one
+reset path, from the clock unit's core reset sample register, clocked
+96 ps after the front end's ``rob_head`` register, through the reset
+buffer tree::
+
+    5_1_cts: setup WNS 0.6 ps, TNS 0.0 ps, hold WNS 10.0 ps, 35590 cells
+    5_2_grt: setup WNS -32.5 ps, TNS -40.7 ps, hold WNS 10.0 ps, 38164 cells
+    Startpoint: u_clock_unit.rst_sample_n$_DFF_P_
+    Endpoint: u_front_end.rob_head[1]$_SDFFE_PN0P_
+                                 -32.5   slack (VIOLATED)
+
+The route stage was run from that database as a trial, as for top-27.
+Its two bounded rounds left 23,615 and 5,526 markers (top-23: 23,072 and
+5,267), two thirds of them on M2 (1,863 end-of-line keep-out, 426
+end-of-line, 375 shorts) in the same places as before. The final stage
+read setup -78.7 ps at SS (TNS -7,212.3 ps) on front-end paths into the
+miss table's and response slots' clock gates, and hold -2.5 ps at FF. The
+partition clock pins came within 22 ps of the top's registers at SS
+(``u_merger`` 21.9 ps early, ``u_bank2`` 14.7 ps late). The layout after
+the second round is ``runs/pictures/l2p_top_route_page_rate.png``.
+
+The top's whole sign-off run on top-29 (``signoff run signoff/l2p_top.toml
+-j 8``, 40 minutes) read the views written again from merger-26's final
+database (``make views-l2p_top``) and passed 20 checks. Against top-16,
+the last whole top run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-16 (old RTL)
+     - top-29
+   * - setup at SS
+     - -116.5 ps, 504 endpoints
+     - -78.7 ps, 259 endpoints
+   * - hold at FF
+     - -6.2 ps, 28 endpoints
+     - -39.0 ps, 339 endpoints (DRAM read data into the merger)
+   * - output setup at SS
+     - passes
+     - -76.5 ps on 7 scan outputs from the merger
+   * - routing shorts (sign-off)
+     - 5,160
+     - 706
+   * - DRC markers
+     - 2,690 in 15 items
+     - 632 in 10 items
+   * - LVS shorts
+     - 645
+     - 313
+   * - IR drop, VDD and VSS
+     - 6.12% and 7.32%
+     - 4.98% and 7.45%
+   * - clock slew at TT
+     - 79.3 ps on 71 pins
+     - passes
+   * - signal slew
+     - 44 pins at SS
+     - 29 at SS, 10 at TT, 8 at FF (cloned ``csr_clk`` tree buffers)
+   * - port register skew
+     - passes
+     - 108.2 ps at SS on 513 pass-through registers
+
+Three failures came from the run's own setting rather than the layout.
+The merger's LEF written from its final database differs from the one
+that the top was built on in its Vt-layer obstructions (``macros``), the
+bank's sign-off run was still writing its report when the top's levels
+check read it, and the recorded figures were those of the old RTL. The
+``signoff/pending`` rows of the top were renewed from this run, and the
+run was made again with ``--record``.
+
+Not run
+-------
+
+The flat timing check, the scan shift simulation and the four-state reset
+check were not run on the new databases, and the hand-off views were not
+written again. The top's clock slew row of top-16 had nothing left under
+it and was removed.

@@ -732,3 +732,13 @@ record of each run that decided something is named in the last column.
      - 0 (router and sign-off)
      - 5,089.3 (sign-off)
      - map_base_page_rate
+   * - top-29
+     - ``l2p_top``
+     - the top of commit 84a0c4d on bank-19's final views and merger-26's global-route views, 6 threads: global route missed the floor (-32.5 ps, the core reset sample register into ``rob_head``) and was routed as a trial, two bounded rounds of detailed routing, final stage, whole sign-off on merger-26's final views
+     - -78.7 (final stage, on a route with markers)
+     - -7,212.3 (final stage)
+     - -2.5 at FF (final stage)
+     - 0
+     - 23,615 after round 0, 5,526 after round 1 (router)
+     - 6,277.5 (global route)
+     - map_base_page_rate
