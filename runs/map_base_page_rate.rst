@@ -107,8 +107,11 @@ Layout on the new RTL
 The bank's RTL did not change. Its whole sign-off ran again from an empty
 build folder on a replaced build machine (run bank-19, ``make THREADS=8
 signoff-l2p_bank``, commit bfb00ad) and ended SIGNOFF PASS with bank-17's
-figures. Its bench run used the bench of that commit, without the two new
-cases.
+figures. Its bench run used the bench of that commit, without the new
+cases. Its whole run on commit 4000412, with the new cases, failed only
+the recorded bench figure (``bench_cycles`` 129,548 against 49,180); the
+bench figures were recorded again (``--only lock,design,bench --record``)
+and the next whole run ended SIGNOFF PASS with 28 checks.
 
 The first pass of the merger, on commit edacf40 (run merger-26a, 6
 threads), missed the global route's setup floor of -20 ps by its bucket

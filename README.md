@@ -95,7 +95,9 @@ Closed:
   empty build folder on a new build machine gave SIGNOFF PASS again with
   the same figures (run bank-18, commit ba80d91, 95 minutes to GDS and
   17 for the sign-off run; `runs/excerpts/l2p_bank18_signoff.txt`), and
-  once more on another replaced machine (run bank-19, commit bfb00ad).
+  once more on another replaced machine (run bank-19, commit bfb00ad),
+  whose whole run on the current bench (commit 4000412) also ends
+  SIGNOFF PASS.
 - The flow repeats at a fixed thread count: the merger rebuilt from an
   empty build folder (run merger-22, 6 threads) gave merger-20's sign-off
   timing figures to the tenth of a picosecond.
@@ -164,6 +166,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   hold -39.0 ps at FF on the DRAM read data into the merger, port
   register skew of 108.2 ps on the pass-through registers, slew on the
   cloned `csr_clk` tree, and IR drop of 4.98% and 7.45%.
+- The top's global route stage counts congestion from the incremental
+  route's report file. In top-28 the last incremental route warned that it
+  ended with congestion (GRT-0115) while the file listed none, so the
+  count read 0; that warning is not caught (`runs/map_base_page_rate.rst`).
 - The top's setup at global route hides a miss: `dram_rvalid` into the
   merger needs about 45 ps more than the budgets give once the merger
   clock is on time (-45.0 ps in top-25, -24.2 ps in top-26), because the
