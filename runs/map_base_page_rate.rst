@@ -283,7 +283,8 @@ that the top was built on in its Vt-layer obstructions (``macros``), the
 bank's sign-off run was still writing its report when the top's levels
 check read it, and the recorded figures were those of the old RTL. The
 ``signoff/pending`` rows of the top were renewed from this run, and the
-run was made again with ``--record``.
+run made again with ``--record`` ended SIGNOFF OPEN with 20 checks passed
+and every miss on its row (``runs/excerpts/l2p_top29_signoff.txt``).
 
 Not run
 -------

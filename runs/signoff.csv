@@ -33,20 +33,21 @@ l2p_merger,setup_slack_ns,-0.037629
 l2p_merger,synth_cells,22260
 l2p_merger,timed_endpoints,35828
 l2p_merger,wire_length_um,336955
-l2p_top,bench_cycles,49702
-l2p_top,bench_deltas_held_at_first_park,1156
+l2p_top,bench_cycles,129548
+l2p_top,bench_deltas_held_at_first_park,1470
 l2p_top,bench_hit_latency_cycles,11
 l2p_top,bench_hit_requests_per_kcycle,1000
 l2p_top,bench_hit_requests_per_kcycle_merging,1000
-l2p_top,cell_area_um2,6071.81
-l2p_top,core_area_um2,102630
-l2p_top,die_area_um2,105424
-l2p_top,excepted_endpoints,0
-l2p_top,exceptions,4
-l2p_top,hold_slack_ns,-0.007052
+l2p_top,cell_area_um2,6058.08
+l2p_top,core_area_um2,106880
+l2p_top,die_area_um2,109735
+l2p_top,excepted_endpoints,10
+l2p_top,exceptions,6
+l2p_top,hold_slack_ns,-0.03903
+l2p_top,multicycles,3
 l2p_top,period_ns,1.111
-l2p_top,power_mw,132.583
-l2p_top,setup_slack_ns,-0.116479
-l2p_top,synth_cells,25524
-l2p_top,timed_endpoints,32476
-l2p_top,wire_length_um,827918
+l2p_top,power_mw,134.115
+l2p_top,setup_slack_ns,-0.078716
+l2p_top,synth_cells,26063
+l2p_top,timed_endpoints,32760
+l2p_top,wire_length_um,806051

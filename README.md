@@ -161,7 +161,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   arm and at its north end, and in the west arm. Spreading the front end
   by a region of lower density, or splitting its response selection, is
   the next step. Top-29's whole sign-off run (on merger-26's final
-  views) passes 20 checks, and its misses stand in `signoff/pending`:
+  views) ends SIGNOFF OPEN with 20 checks passed, and its misses stand in
+  `signoff/pending`:
   706 routing shorts, 632 DRC markers, 313 LVS shorts, setup -78.7 ps,
   hold -39.0 ps at FF on the DRAM read data into the merger, port
   register skew of 108.2 ps on the pass-through registers, slew on the
