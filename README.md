@@ -82,8 +82,8 @@ Closed:
   while two next pages wait. The bench reads 279.0 cycles a page with a
   DRAM that answers after 4 cycles (commit 84a0c4d).
 - The pending rows name only the items that fail.
-- CI from a clean clone with an empty HOME passes in 461 s (commit
-  21af312, beside the top's final stage at 6 threads): function checks of every
+- CI from a clean clone with an empty HOME passes in 473 s (commit
+  ce2d3bf; 461 s at 21af312 beside the top's final stage): function checks of every
   level, coverage and mutants at the top, the bank through global
   placement with its checks, the early constraint check of every level,
   and the top's floorplan with its outline check.
@@ -210,7 +210,7 @@ outline check, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (461 s from a clean clone with an empty HOME, commit 21af312; 484 s at 26be946; 350 s at c37ba54; 924 s at 278490f on a loaded machine) |
+| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (473 s from a clean clone with an empty HOME, commit ce2d3bf; 461 s at 21af312; 350 s at c37ba54; 924 s at 278490f on a loaded machine) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
