@@ -293,8 +293,8 @@ and the user signals are not present.
    * - IDs
      - 5 bits, with 18 values in use (16 for miss reads, 2 for pages)
    * - outstanding transfers
-     - 16 single-beat miss reads and two pages, each page as 8 bursts of
-       16 beats
+     - 16 single-beat miss reads, two page reads and two page writes, each
+       page as 8 bursts of 16 beats
    * - order
      - AXI order within one ID. The block orders reads and writes of the
        same map page itself, so no order across IDs is needed.

@@ -427,7 +427,8 @@ values that suit the memory system.
      - as page read
 
 Every burst has ``AxSIZE`` 5 (32 bytes) and ``AxBURST`` INCR. Up to 16 miss
-reads and two pages can be outstanding. Read data of different IDs may
+reads can be outstanding, and for each of the two page IDs one page read and
+one page write. Read data of different IDs may
 return in any order. A page write is not started while a miss read of the
 same page is outstanding that was queued or outstanding when the write was
 first ready, and a page read is not started while a write of the same page
