@@ -329,20 +329,36 @@ Merger ports
 Ordering inside the merger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The merger takes one bucket at a time. It reads the bucket's rows from all
-four banks, drops empty and uncorrectable entries, and keeps the others in
-arrival order for each bank, which is oldest first. It then takes the page
-of the first unfinished entry into one of its two page slots. The slot reads
-the page into its staging buffer, patches every entry of that page in order
-in a pass over the entries, and writes the page back. While one buffer
-drains, the other fills. When every page of the bucket has an OKAY write
-response, the merger retires the rows it read in every bank.
+The merger's entry ring holds one bucket at a time. The merger reads the
+bucket's rows from all four banks into the ring, drops empty and
+uncorrectable entries, and keeps the others in arrival order for each bank,
+which is oldest first. It then takes the page of the first unfinished entry
+into one of its two page slots. The slot reads the page into its staging
+buffer, patches every entry of that page in order in a pass over the
+entries, and writes the page back. While one buffer drains, the other
+fills. When every page of a bucket has an OKAY write response, the merger
+retires the rows it read in every bank.
+
+The ring is needed only until the last pass of its bucket is over. The
+bucket then moves to the waiting place, where it stays until the writes of
+its last pages have their responses, and the ring reads the next bucket in
+the meantime. At most one bucket waits. Each bank port carries its read and
+its retire with bucket numbers of their own, so the retire of the waiting
+bucket goes out while the ring's bucket is being read or merged. Every page
+in a slot, tracker or retry register carries a one-bit tag of its bucket,
+and the tag decides which bucket a finished write, a failure or a retry
+belongs to. The ring's bucket moves to the waiting place once the scan is
+idle, no next page is held, and no page of the bucket is filling, waiting
+for its pass, in its pass or in a retry register. A failed or dropped
+bucket (see below) moves with its next pages untaken. The waiting bucket
+leaves once no buffer, tracker or retry register holds a page of it.
 
 The scan holds the next two pages to take, which are the pages of the first
-unfinished entries that no slot holds, so a slot that becomes free does not
-wait for the next pass. A pass visits only the kept entries that are not
-yet patched, because no other entry can belong to a page read for the first
-time. The pass of a page that is read again visits every kept entry.
+unfinished entries that no buffer holds for the ring's bucket, so a slot
+that becomes free does not wait for the next pass. A pass visits only the
+kept entries that are not yet patched, because no other entry can belong to
+a page read for the first time. The pass of a page that is read again
+visits every kept entry.
 
 The sweep also keeps a 6-bit hint of each entry's page, which is page bits
 5:0 XOR page bits 11:6. While both next pages are held, a pass skips the
@@ -350,14 +366,16 @@ entries whose hint differs from that of its own page, because none of them
 can be patched and no further next page is wanted. A pass that starts while
 both are held cannot be the last one of the bucket, since each held page is
 passed later. The last pass therefore visits every unfinished entry, and the
-bucket ends only after it has found none that no slot holds.
+bucket's last pass is over only after it has found none that no buffer
+holds.
 
 At the start of a pass the scan marks the entries that it will visit and
 that carry the hint of its page. Once every marked entry has been issued and
 none of them waits for its patch, the pass is reported done and the slot
 goes to ``PATCHED``. The ring goes on turning back to its first row, and the
-next pass, the next sweep and the end of the bucket wait for it. Entries
-staged after the report never patch, because the slot may already drain.
+next pass, the next sweep and the move of the bucket to the waiting place
+wait for it. Entries staged after the report never patch, because the slot
+may already drain.
 
 A page write is owned by the slot's write tracker from the start of its
 drain. Once the drain ends, the buffer is free and the slot takes its next
@@ -366,16 +384,19 @@ counts the eight write responses of the page, which reach it by their AXI
 ID and in order. The slot starts the drain of its next page only when the
 tracker is free, so each slot has at most one page write outstanding. A
 page whose write failed with attempts left moves to the slot's retry
-register, which frees the tracker. The slot takes the page from the retry
-register ahead of any new page as soon as it is idle.
+register, which frees the tracker. The slot takes no other page while its
+retry register is full, and it takes the page from there as soon as it is
+idle and the ring holds the page's bucket.
 
 AXI does not order a read after a write with another ID, so a page is not
-taken while either tracker waits for a write of the same page. The two
-tracker pages are compared with the next page, and the compare is
-registered, so a take waits at least one cycle after a new next page
-appears. A slot counts as busy, both for the scan and for the end of the
-bucket, while it holds a page in any state, while its tracker waits, and
-while its retry register is full.
+taken while either tracker waits for a write of the same page, nor while
+either buffer holds it for the waiting bucket. Two buckets can hold entries
+of one page, so the ring's bucket can find a page that the waiting bucket
+still writes, and the page is taken once that write has its responses. The
+tracker and buffer pages are compared with the next page, and the compare
+is registered, so a take waits at least one cycle after a new next page
+appears. A page from a retry register waits in the same way while the other
+slot's buffer or tracker holds it.
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +421,31 @@ while its retry register is full.
 Within a bucket a slot spends about 264 cycles filling, 7 to 25 cycles on
 the pass and 257 cycles draining, and the two slots overlap the fill of one
 with the drain of the other. A page is then written about every 270 cycles,
-as long as DRAM answers a write within about 300 cycles. At the end of a
-bucket the last page drains alone, and the next bucket's first page is read
-only after that write has its response, the settling time below has passed
-and the sweep has found the page. With DRAM answering after four cycles this
-adds about 300 cycles to each bucket, so with 32 pages in each bucket a page
-is written about every 279 cycles.
+as long as DRAM answers a write within about 300 cycles.
 
-After every retire or set-aside the merger waits seven cycles before it
-takes the next bucket, because the banks keep offering a bucket until the
-retire or the mark reaches their offer register. A bucket read again too
-early would only find its rows empty.
+Both slots fill at once mainly at the start of a bucket. The slot whose fill
+started first then leads, and the other holds its read bursts until the
+last eight beats of the leader are due. The leader's fill therefore ends
+first in whatever order DRAM returns the two pages' data, and the read data
+channel stays busy while DRAM answers a read within about 10 cycles.
+
+The next bucket is read once the last pass of the ring's bucket is over and
+a bank offers another bucket. A bank keeps offering a bucket until its
+retire arrives, so when every bank offers the waiting bucket, as when all
+banks fill the same buckets, the next bucket is read only after that retire
+and the seven cycles below. With DRAM answering after four cycles this adds
+about 300 cycles to each bucket, and with 32 pages in each bucket a page is
+written about every 279 cycles. When a bank offers another bucket, the
+change costs a few tens of cycles. With random updates and the journal
+full, the banks mostly offer other buckets, and a page is written about
+every 271 cycles.
+
+A bank's offer register sees a retire or set-aside mark up to seven cycles
+after the merger sends it. The merger therefore passes over an offer of the
+waiting bucket, and for those seven cycles an offer of the bucket that
+left, since a bucket read again too early would only find its rows empty.
+The ring's bucket moves to the waiting place only after the seven cycles,
+because the compare uses the waiting place's bucket number.
 
 The write port serves one slot at a time, chosen in turns. The choice stays
 on a slot whose page is in its pass or patched, so its drain starts in the
@@ -431,10 +466,28 @@ A failed page read or write costs the page one attempt, and the page is
 read, patched and written again. After ``RETRY_LIMIT`` + 1 attempts the
 bucket is marked failed. A page that has already made more attempts than a
 lowered ``RETRY_LIMIT`` allows fails at its next failed attempt. Once the
-bucket is marked failed, no further page of it is taken, the retry
-registers are cleared, no failed attempt is repeated, and the pages already
-started finish. The merger then sends ``mg_retire_aside`` with
-``mg_retire_valid`` to every bank instead of the retire.
+bucket is marked failed, no further page of it is taken, its pages are
+cleared from the retry registers, no failed attempt of it is repeated, and
+its pages already started finish. When it leaves the waiting place, the merger
+sends ``mg_retire_aside`` with ``mg_retire_valid`` to every bank instead of
+the retire, and ``evt_fault`` names that bucket and its failed page. Each
+bucket tag keeps its own mark, so a failure of one bucket does not stop the
+other.
+
+A page of the waiting bucket whose write fails with attempts left needs the
+bucket's entries again. Once the ring's bucket has no page left in its
+pass, the two buckets change places. The waiting bucket is read again into
+the ring, with only as many rows from each bank as its first read took, and
+the ring's bucket waits. The sweep of a bucket read again finds no next
+page and drops no entry a second time, so only the pages from the retry
+registers are read, patched and written. Because a slot with a full retry
+register takes no other page, the ring's bucket could otherwise wait for
+slots that never free. It is therefore dropped as soon as the waiting
+bucket has a page to write again. A dropped bucket takes no further page
+and repeats no failed attempt, its pages already started finish, and it
+leaves the waiting place without a retire, so the banks offer it again and
+it is merged anew. A page of it that fails its last attempt still sets it
+aside.
 
 Front end
 ---------

@@ -83,6 +83,7 @@ module dram_slave (
   // Run settings
   bit read_ahead = 0;
   bit interleave = 0;
+  bit random_burst_order = 0;
   int read_latency_min = 4;
   int read_latency_max = 40;
   int write_latency_min = 4;
@@ -833,6 +834,11 @@ module dram_slave (
             if (ready_list[i] == r_current) begin
               slot = r_current;
             end
+          end
+
+          // Draw the next whole burst once the current one has ended
+          if (random_burst_order && slot != r_current) begin
+            slot = ready_list[$urandom_range(ready_list.size() - 1)];
           end
         end
       end

@@ -306,9 +306,11 @@ module l2p_top_tb;
   end
 
   // Flag a request left unanswered
+  longint stuck_limit = 30000;
+
   always @(posedge clk) begin
     if (board != null) begin
-      board.check_stuck(bench_log_pkg::cycle, 30000);
+      board.check_stuck(bench_log_pkg::cycle, stuck_limit);
     end
   end
 
@@ -905,7 +907,8 @@ module l2p_top_tb;
       "model_traces": fork run_model_traces(); join
       "set_aside_read", "set_aside_many", "write_fault", "kill_refused", "probe_alias", "miss_stream", "crowded_park", "held_aside",
       "run_rotation", "open_row_merge", "lone_park", "short_reset", "joint_reset", "power_on",
-      "abutting_resets", "reset_csr_merge", "page_rate": fork run_case(test); join
+      "abutting_resets", "reset_csr_merge", "page_rate", "spread_pages", "spread_pages_interleaved",
+      "journal_full": fork run_case(test); join
       default: begin
         fail($sformatf("unknown test %s", test));
         verdict();

@@ -944,6 +944,8 @@
       void'(update(lba_at(n % 4, 30, base_page + 22'd4, n / 4)));
     end
     expect_reg(REG_CNT_ECC_CORRECTED, 32'(model.corrected_reads), "CNT_ECC_CORRECTED at the end");
+
+    fork case_spread_pages(0); join
     finish_run(1);
   endtask
 
@@ -1307,6 +1309,8 @@
     // Resume traffic
     random_traffic(400, pool, misses, 40, 30, 15, 12, 3);
     wait_quiet();
+
+    fork case_journal_full(); join
     finish_run(1);
   endtask
 
@@ -1609,6 +1613,7 @@
   localparam int PAGE_CYCLES_LIMIT = 282;
 
   bit rate_watch = 0;
+  bit rate_watch_started = 0;
   longint first_page_read = -1;
   longint last_page_response = -1;
 
@@ -1624,30 +1629,30 @@
     end
   endtask
 
-  task automatic case_page_rate();
-    bit [21:0] base_page;
+  // Time the merge of 256 pages with a DRAM that answers after 4 cycles
+  task automatic time_page_merge(string label, bit [21:0] pages[$], bit interleave, bit random_burst_order);
     longint pages_before;
-    longint pages;
+    longint written;
     longint span;
     longint start;
     int page;
-    int saved[6];
+    int saved[7];
 
-    note("case page_rate: cycles a page while the merger works through 256 pages, with a DRAM that answers at once");
-    cycle_limit = bench_log_pkg::cycle + 200000;
-    saved = '{dram.ready_percent, dram.read_latency_min, dram.read_latency_max, dram.write_latency_min, dram.write_latency_max, int'(dram.interleave)};
-    wait_quiet();
-    flush_all(1);
-    base_page = 22'h030000 + 22'($urandom_range(4095));
-    dram.interleave = 0;
+    saved = '{dram.ready_percent, dram.read_latency_min, dram.read_latency_max, dram.write_latency_min, dram.write_latency_max,
+              int'(dram.interleave), int'(dram.random_burst_order)};
+    dram.interleave = interleave;
+    dram.random_burst_order = random_burst_order;
     dram.ready_percent = 100;
     dram.read_latency_min = 4;
     dram.read_latency_max = 4;
     dram.write_latency_min = 4;
     dram.write_latency_max = 4;
-    fork
-      watch_page_traffic();
-    join_none
+    if (!rate_watch_started) begin
+      fork
+        watch_page_traffic();
+      join_none
+      rate_watch_started = 1;
+    end
 
     // Fill eight buckets of every bank with nine deltas, each on a page of its own
     set_pause(1);
@@ -1655,15 +1660,17 @@
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 8; index < 16; index++) begin
         for (int n = 0; n < 9; n++) begin
-          void'(update(lba_at(bank, index, base_page + 22'(page), n % 4)));
+          void'(update(lba_at(bank, index, pages[page], n % 4)));
           page++;
         end
       end
     end
     wait_quiet();
 
-    // Merge the two sealed rows of every bucket with a DRAM that answers at once
+    // Merge the two sealed rows of every bucket
     pages_before = dram.pages_written;
+    first_page_read = -1;
+    last_page_response = -1;
     rate_watch = 1;
     set_pause(0);
     start = bench_log_pkg::cycle;
@@ -1673,15 +1680,17 @@
     cycles(100);
     wait_dram_quiet();
     rate_watch = 0;
-    pages = dram.pages_written - pages_before;
+
+    // Judge the rate
+    written = dram.pages_written - pages_before;
     span = last_page_response - first_page_read;
-    note($sformatf("page rate: %0d pages written in %0d cycles from the first page read to the last write response, %0d.%01d cycles a page",
-                   pages, span, span / (pages > 0 ? pages : 1), (10 * span / (pages > 0 ? pages : 1)) % 10));
-    if (pages != 256) begin
-      fail($sformatf("page rate: %0d pages written within 200,000 cycles, expected 256", pages));
+    note($sformatf("%s: %0d pages written in %0d cycles from the first page read to the last write response, %0d.%01d cycles a page",
+                   label, written, span, span / (written > 0 ? written : 1), (10 * span / (written > 0 ? written : 1)) % 10));
+    if (written != 256) begin
+      fail($sformatf("%s: %0d pages written within 200,000 cycles, expected 256", label, written));
     end
-    else if (span > PAGE_CYCLES_LIMIT * pages) begin
-      fail($sformatf("page rate: %0d cycles a page, above the limit of %0d", span / pages, PAGE_CYCLES_LIMIT));
+    else if (span > PAGE_CYCLES_LIMIT * written) begin
+      fail($sformatf("%s: %0d cycles a page, above the limit of %0d", label, span / written, PAGE_CYCLES_LIMIT));
     end
     flush_all(1);
     dram.ready_percent = saved[0];
@@ -1690,7 +1699,270 @@
     dram.write_latency_min = saved[3];
     dram.write_latency_max = saved[4];
     dram.interleave = saved[5][0];
+    dram.random_burst_order = saved[6][0];
+  endtask
+
+  task automatic case_page_rate();
+    bit [21:0] base_page;
+    bit [21:0] pages[$];
+
+    note("case page_rate: cycles a page while the merger works through 256 pages, with a DRAM that answers at once");
+    cycle_limit = bench_log_pkg::cycle + 200000;
+    wait_quiet();
+    flush_all(1);
+    base_page = 22'h030000 + 22'($urandom_range(4095));
+    for (int page = 0; page < 288; page++) begin
+      pages.push_back(base_page + 22'(page));
+    end
+    time_page_merge("page rate", pages, 0, 0);
     note("case page_rate done");
+  endtask
+
+  // Random updates spread their pages over the map. AXI4 lets the read
+  // bursts of the two page IDs return in any order, and the slave draws that
+  // order either burst by burst or beat by beat.
+  task automatic case_spread_pages(bit interleave);
+    bit [21:0] pages[$];
+    bit [21:0] page;
+    bit used[bit [21:0]];
+    string label;
+
+    label = interleave ? "spread pages, interleaved beats" : "spread pages, whole bursts in random order";
+    note($sformatf("case %s: cycles a page over 256 pages with random page numbers", label));
+    cycle_limit = bench_log_pkg::cycle + 200000;
+    wait_quiet();
+    flush_all(1);
+
+    // Draw 288 different pages
+    while (pages.size() < 288) begin
+      page = 22'($urandom);
+      if (!used.exists(page)) begin
+        used[page] = 1;
+        pages.push_back(page);
+      end
+    end
+    time_page_merge(label, pages, interleave, !interleave);
+    note($sformatf("case %s done", label));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Updates with the journal full
+
+  localparam int FULL_STALL_CYCLES = 256;
+  localparam int FULL_SETTLE_PAGES = 16;
+  localparam int FULL_WINDOW_PAGES = 320;
+  localparam int FULL_REOPEN_PAGES = 64;
+
+  bit full_stream = 0;
+  longint last_acceptance = 0;
+  longint reopenings = 0;
+  longint reopen_cycle = 0;
+  longint reopen_accepted = 0;
+  longint reopen_pages = 0;
+
+  // Keep random updates waiting at the request port
+  task automatic stream_updates();
+    while (full_stream) begin
+      while (driver.waiting() < 8) begin
+        void'(update($urandom));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Mark each acceptance that ends a stall of the request port
+  task automatic watch_reopenings();
+    longint seen;
+    seen = board.accepted_total;
+    last_acceptance = bench_log_pkg::cycle;
+    reopenings = 0;
+    while (full_stream) begin
+      @(negedge clk);
+      if (board.accepted_total != seen) begin
+        if (bench_log_pkg::cycle - last_acceptance >= FULL_STALL_CYCLES) begin
+          reopen_cycle = bench_log_pkg::cycle;
+          reopen_accepted = board.accepted_total - 1;
+          reopen_pages = dram.pages_written;
+          reopenings++;
+        end
+        last_acceptance = bench_log_pkg::cycle;
+        seen = board.accepted_total;
+      end
+    end
+  endtask
+
+  // Rows are freed a bucket at a time, so updates are accepted in bursts.
+  // Each end of the window is placed where a burst starts, to avoid counting
+  // part of one, or after FULL_REOPEN_PAGES pages if the port stays shut.
+  task automatic window_edge(output longint edge_cycle, output longint edge_accepted, output longint edge_pages);
+    longint seen;
+    longint pages_before;
+    longint entered;
+    seen = reopenings;
+    pages_before = dram.pages_written;
+    entered = bench_log_pkg::cycle;
+    while (reopenings == seen && dram.pages_written - pages_before < FULL_REOPEN_PAGES
+           && bench_log_pkg::cycle - entered < 2 * PAGE_CYCLES_LIMIT * FULL_REOPEN_PAGES) begin
+      @(negedge clk);
+    end
+    if (reopenings != seen) begin
+      edge_cycle = reopen_cycle;
+      edge_accepted = reopen_accepted;
+      edge_pages = reopen_pages;
+    end
+    else begin
+      edge_cycle = bench_log_pkg::cycle;
+      edge_accepted = board.accepted_total;
+      edge_pages = dram.pages_written;
+      note($sformatf("journal full: the request port stayed shut while %0d pages were written", dram.pages_written - pages_before));
+    end
+  endtask
+
+  // With the journal full, updates are accepted only as merges free rows,
+  // and the update rate must follow the page rate. The case ends in a core
+  // reset, because a flush of the full journal would write a page for
+  // almost every delta.
+  task automatic case_journal_full();
+    longint withdrawn[$];
+    longint first_id;
+    longint accepted_before;
+    longint start;
+    longint window_start;
+    longint window_end;
+    longint accepted_start;
+    longint accepted_end;
+    longint pages_start;
+    longint pages_end;
+    longint pages;
+    longint accepted;
+    longint span;
+    longint longest;
+    longint waited;
+    longint saved_stuck;
+    longint seen;
+    bit [31:0] parks_before;
+    bit [31:0] parks;
+    int saved[7];
+
+    note("case journal_full: cycles a page and cycles an update under random updates that keep the journal full");
+    cycle_limit = bench_log_pkg::cycle + 300000;
+    saved_stuck = stuck_limit;
+    saved = '{dram.ready_percent, dram.read_latency_min, dram.read_latency_max, dram.write_latency_min, dram.write_latency_max,
+              int'(dram.interleave), int'(dram.random_burst_order)};
+    wait_quiet();
+    flush_all(1);
+    dram.interleave = 0;
+    dram.random_burst_order = 1;
+    dram.ready_percent = 100;
+    dram.read_latency_min = 4;
+    dram.read_latency_max = 4;
+    dram.write_latency_min = 4;
+    dram.write_latency_max = 4;
+
+    // An update behind a parked insert waits until that bucket is merged,
+    // which the interface does not bound, so the stuck check is widened to
+    // the length of the case.
+    stuck_limit = 300000;
+
+    // Stream random updates until one is parked
+    reg_read(REG_CNT_PARK, parks_before);
+    first_id = driver.pushed;
+    accepted_before = board.accepted_total;
+    full_stream = 1;
+    fork
+      stream_updates();
+      watch_reopenings();
+    join_none
+    set_pause(0);
+    start = bench_log_pkg::cycle;
+    parks = parks_before;
+    while (parks == parks_before && bench_log_pkg::cycle - start < 40000) begin
+      cycles(100);
+      reg_read(REG_CNT_PARK, parks);
+    end
+    if (parks == parks_before) begin
+      fail("journal full: no update parked within 40,000 cycles");
+    end
+
+    // Wait for the port to refuse updates for a page time
+    seen = reopenings;
+    while (reopenings == seen && bench_log_pkg::cycle - last_acceptance < FULL_STALL_CYCLES && bench_log_pkg::cycle - start < 60000) begin
+      @(negedge clk);
+    end
+    if (reopenings == seen && bench_log_pkg::cycle - last_acceptance < FULL_STALL_CYCLES) begin
+      fail("journal full: the request port never stalled for a page time after the first park");
+    end
+    note($sformatf("journal full after %0d cycles, %0d updates accepted and %0d pages written",
+                   bench_log_pkg::cycle - start, board.accepted_total - accepted_before, dram.pages_written));
+
+    // Open the window after the merges have settled
+    pages_start = dram.pages_written;
+    while (dram.pages_written - pages_start < FULL_SETTLE_PAGES && bench_log_pkg::cycle - start < 80000) begin
+      @(negedge clk);
+    end
+    window_edge(window_start, accepted_start, pages_start);
+
+    // Close it at the first burst after the window's pages
+    while (dram.pages_written - pages_start < FULL_WINDOW_PAGES && bench_log_pkg::cycle - window_start < 2 * PAGE_CYCLES_LIMIT * FULL_WINDOW_PAGES) begin
+      @(negedge clk);
+    end
+    window_edge(window_end, accepted_end, pages_end);
+    pages = pages_end - pages_start;
+    accepted = accepted_end - accepted_start;
+    span = window_end - window_start;
+
+    // Judge both rates
+    note($sformatf("journal full: %0d pages written in %0d cycles, %0d.%01d cycles a page",
+                   pages, span, span / (pages > 0 ? pages : 1), (10 * span / (pages > 0 ? pages : 1)) % 10));
+    note($sformatf("journal full: %0d updates accepted in the same %0d cycles, %0d.%01d cycles an update",
+                   accepted, span, span / (accepted > 0 ? accepted : 1), (10 * span / (accepted > 0 ? accepted : 1)) % 10));
+    if (pages < FULL_WINDOW_PAGES) begin
+      fail($sformatf("journal full: %0d of %0d pages written within %0d cycles", pages, FULL_WINDOW_PAGES, span));
+    end
+    else if (span > PAGE_CYCLES_LIMIT * pages) begin
+      fail($sformatf("journal full: %0d cycles a page, above the limit of %0d", span / pages, PAGE_CYCLES_LIMIT));
+    end
+    if (accepted == 0 || span > PAGE_CYCLES_LIMIT * accepted) begin
+      fail($sformatf("journal full: %0d cycles an update, above the limit of %0d", span / (accepted > 0 ? accepted : 1), PAGE_CYCLES_LIMIT));
+    end
+
+    // Find the longest wait for a response, counting a request still held up to now
+    longest = 0;
+    for (longint id = first_id; id < driver.pushed; id++) begin
+      waited = -1;
+      if (board.latency_of.exists(id)) begin
+        waited = board.latency_of[id];
+      end
+      else if (board.accepted_of.exists(id)) begin
+        waited = bench_log_pkg::cycle - board.accepted_of[id];
+      end
+      if (waited > longest) begin
+        longest = waited;
+      end
+    end
+    $display("FIGURE journal_full_longest_update_wait_cycles %0d", longest);
+
+    // Drop the stream and the journal
+    full_stream = 0;
+    @(negedge clk);
+    rst_n = 0;
+    driver.discard(withdrawn);
+    board.withdraw(withdrawn);
+    cycles(8);
+    @(negedge clk);
+    rst_n = 1;
+    reset_cycle = bench_log_pkg::cycle;
+    wait_status(STATUS_INIT_BUSY, 0, 400, "init after the core reset that ends the case");
+    resync_after_reset();
+    stuck_limit = saved_stuck;
+    dram.ready_percent = saved[0];
+    dram.read_latency_min = saved[1];
+    dram.read_latency_max = saved[2];
+    dram.write_latency_min = saved[3];
+    dram.write_latency_max = saved[4];
+    dram.interleave = saved[5][0];
+    dram.random_burst_order = saved[6][0];
+    note("case journal_full done");
   endtask
 
   // ------------------------------------------------------------------
@@ -2238,6 +2510,7 @@
     wait_status(STATUS_MERGE_BUSY, 0, 20000, "merge under lookups of its bucket");
     note("trace merge_behind_stop done");
 
+    fork case_spread_pages(1); join
     finish_run(1);
   endtask
 
@@ -3662,6 +3935,9 @@
       "lone_park": fork case_lone_park(); join
       "reset_csr_merge": fork case_reset_csr_merge(); join
       "page_rate": fork case_page_rate(); join
+      "spread_pages": fork case_spread_pages(0); join
+      "spread_pages_interleaved": fork case_spread_pages(1); join
+      "journal_full": fork case_journal_full(); join
       "short_reset": fork case_short_reset(); join
       "power_on": fork case_power_on(); join
       "abutting_resets": begin

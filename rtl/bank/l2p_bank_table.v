@@ -43,11 +43,15 @@ module l2p_bank_table #(
   output wire        parked_room,
   input  wire [5:0]  stopped_bucket,
   output wire        stopped_room,
+  input  wire        stopped_wait,
+  input  wire        parked_wait,
 
   // merge offers
   input  wire [2:0]  full_threshold,
   input  wire        retire_pending,
   input  wire [5:0]  retire_bucket,
+  input  wire        merge_open,
+  input  wire [5:0]  merge_bucket,
   output reg         full_valid,
   output reg  [5:0]  full_bucket,
   output wire        flush_pending
@@ -76,6 +80,8 @@ module l2p_bank_table #(
   wire [63:0]  flush_left;
   wire         offer_retiring;
   wire         offer;
+  wire         jump;
+  wire [5:0]   held_bucket;
 
   // read the head and side ports
   assign head_oldest = oldest[head_bucket*3 +: 3];
@@ -172,15 +178,22 @@ module l2p_bank_table #(
 
   // offer one bucket at a time, stepping on when it needs no merge
   assign offer_retiring = retire_pending & (retire_bucket == full_bucket);
-  assign offer = need[full_bucket] & ~offer_retiring;
+  assign offer = need[full_bucket] & ~offer_retiring & ~(merge_open & (merge_bucket == full_bucket));
+
+  assign held_bucket = (stopped_wait & need[stopped_bucket]) ? stopped_bucket : parked_bucket;
+  assign jump = ((stopped_wait & need[stopped_bucket]) | (parked_wait & need[parked_bucket]))
+              & (full_bucket != held_bucket) & ~(retire_pending & (retire_bucket == held_bucket))
+              & ~(merge_open & (merge_bucket == held_bucket));
 
   always @(posedge clk) begin
     if (~rst_n) begin
       full_valid <= 1'b0;
       full_bucket <= 6'd0;
     end else begin
-      full_valid <= offer;
-      if (~offer)
+      full_valid <= offer & ~jump;
+      if (jump)
+        full_bucket <= held_bucket;
+      else if (~offer)
         full_bucket <= full_bucket + 6'd1;
     end
   end

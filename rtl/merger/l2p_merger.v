@@ -135,9 +135,10 @@ module l2p_merger #(
   reg           merge_pause;
 
   wire [3:0]    read_valid;
+  wire [23:0]   read_bucket;
   wire [3:0]    retire_valid;
   wire [3:0]    retire_aside;
-  wire [23:0]   bank_bucket;
+  wire [23:0]   retire_bucket;
   wire [11:0]   retire_count;
   wire [5:0]    bucket;
   wire [11:0]   row_count;
@@ -147,6 +148,16 @@ module l2p_merger #(
   wire          filling;
   wire          sweep_start;
   wire          sweep_done;
+  wire          redo;
+  wire          tag;
+  wire [1:0]    drop;
+  wire          taking;
+  wire          leave;
+  wire          ring_pending;
+  wire          ring_fault;
+  wire          wait_busy;
+  wire          wait_retry;
+  wire          wait_fault;
 
   wire          rotate;
   wire [255:0]  head_data;
@@ -170,9 +181,6 @@ module l2p_merger #(
   wire [21:0]   page_b;
   wire          busy_a;
   wire          busy_b;
-  wire          pages_idle;
-  wire          fault;
-  wire          bucket_aside;
 
   wire [21:0]   check_page;
   wire          check_slot;
@@ -233,9 +241,10 @@ module l2p_merger #(
     .row_run           ({bank3_row_run, bank2_row_run, bank1_row_run, bank0_row_run}),
     .row_data          ({bank3_row_data, bank2_row_data, bank1_row_data, bank0_row_data}),
     .read_valid        (read_valid),
+    .read_bucket       (read_bucket),
     .retire_valid      (retire_valid),
     .retire_aside      (retire_aside),
-    .bank_bucket       (bank_bucket),
+    .retire_bucket     (retire_bucket),
     .retire_count      (retire_count),
     .bucket            (bucket),
     .row_count         (row_count),
@@ -244,34 +253,43 @@ module l2p_merger #(
     .load_run          (load_run),
     .filling           (filling),
     .merge_pause       (merge_pause),
-    .fault             (fault),
-    .pages_idle        (pages_idle),
     .next_valid        (next_valid),
     .scan_running      (scan_running),
     .sweep_start       (sweep_start),
     .sweep_done        (sweep_done),
+    .redo              (redo),
+    .tag               (tag),
+    .drop              (drop),
+    .taking            (taking),
+    .leave             (leave),
+    .ring_pending      (ring_pending),
+    .ring_fault        (ring_fault),
+    .wait_busy         (wait_busy),
+    .wait_retry        (wait_retry),
+    .wait_fault        (wait_fault),
     .evt_busy          (evt_busy),
     .evt_bucket_merged (evt_bucket_merged),
-    .evt_bucket_aside  (bucket_aside)
+    .evt_bucket_aside  (evt_fault),
+    .evt_fault_bucket  (evt_fault_bucket)
   );
 
-  // each bank's read and retire share that bank's bucket register
+  // each bank's read and retire carry their own bucket registers
   assign bank0_read_valid = read_valid[0];
   assign bank1_read_valid = read_valid[1];
   assign bank2_read_valid = read_valid[2];
   assign bank3_read_valid = read_valid[3];
-  assign bank0_read_bucket = bank_bucket[5:0];
-  assign bank1_read_bucket = bank_bucket[11:6];
-  assign bank2_read_bucket = bank_bucket[17:12];
-  assign bank3_read_bucket = bank_bucket[23:18];
+  assign bank0_read_bucket = read_bucket[5:0];
+  assign bank1_read_bucket = read_bucket[11:6];
+  assign bank2_read_bucket = read_bucket[17:12];
+  assign bank3_read_bucket = read_bucket[23:18];
   assign bank0_retire_valid = retire_valid[0];
   assign bank1_retire_valid = retire_valid[1];
   assign bank2_retire_valid = retire_valid[2];
   assign bank3_retire_valid = retire_valid[3];
-  assign bank0_retire_bucket = bank_bucket[5:0];
-  assign bank1_retire_bucket = bank_bucket[11:6];
-  assign bank2_retire_bucket = bank_bucket[17:12];
-  assign bank3_retire_bucket = bank_bucket[23:18];
+  assign bank0_retire_bucket = retire_bucket[5:0];
+  assign bank1_retire_bucket = retire_bucket[11:6];
+  assign bank2_retire_bucket = retire_bucket[17:12];
+  assign bank3_retire_bucket = retire_bucket[23:18];
   assign bank0_retire_count = retire_count[2:0];
   assign bank1_retire_count = retire_count[5:3];
   assign bank2_retire_count = retire_count[8:6];
@@ -306,6 +324,7 @@ module l2p_merger #(
     .row_count         (row_count),
     .sweep_start       (sweep_start),
     .sweep_done        (sweep_done),
+    .redo              (redo),
     .pass_start        (pass_start),
     .pass_slot         (pass_slot),
     .pass_again        (pass_again),
@@ -337,7 +356,15 @@ module l2p_merger #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .retry_limit      (retry_limit),
-    .bucket_start     (sweep_start),
+    .tag              (tag),
+    .drop             (drop),
+    .taking           (taking),
+    .leave            (leave),
+    .ring_pending     (ring_pending),
+    .ring_fault       (ring_fault),
+    .wait_busy        (wait_busy),
+    .wait_retry       (wait_retry),
+    .wait_fault       (wait_fault),
     .next_valid       (next_valid),
     .next_page        (next_page),
     .take_next        (take_next),
@@ -356,7 +383,6 @@ module l2p_merger #(
     .page_b           (page_b),
     .busy_a           (busy_a),
     .busy_b           (busy_b),
-    .pages_idle       (pages_idle),
     .check_page       (check_page),
     .check_slot       (check_slot),
     .check_capture    (check_capture),
@@ -383,13 +409,8 @@ module l2p_merger #(
     .write_id         (write_id),
     .write_error      (write_error),
     .evt_page_written (evt_page_written),
-    .evt_fault        (fault),
     .evt_fault_page   (evt_fault_page)
   );
-
-  // report each bucket that is set aside with its failed page
-  assign evt_fault = bucket_aside;
-  assign evt_fault_bucket = bucket;
 
   // miss reads from the front end
   l2p_merger_miss u_miss (

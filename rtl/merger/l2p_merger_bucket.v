@@ -13,9 +13,10 @@ module l2p_merger_bucket (
   input  wire [11:0]   row_run,
   input  wire [1023:0] row_data,
   output wire [3:0]    read_valid,
+  output wire [23:0]   read_bucket,
   output wire [3:0]    retire_valid,
   output wire [3:0]    retire_aside,
-  output wire [23:0]   bank_bucket,
+  output wire [23:0]   retire_bucket,
   output wire [11:0]   retire_count,
   output wire [5:0]    bucket,
   output wire [11:0]   row_count,
@@ -28,17 +29,28 @@ module l2p_merger_bucket (
 
   // merge progress
   input  wire          merge_pause,
-  input  wire          fault,
-  input  wire          pages_idle,
   input  wire          next_valid,
   input  wire          scan_running,
   output wire          sweep_start,
   input  wire          sweep_done,
+  output wire          redo,
+
+  // bucket tags
+  output wire          tag,
+  output wire [1:0]    drop,
+  output wire          taking,
+  output wire          leave,
+  input  wire          ring_pending,
+  input  wire          ring_fault,
+  input  wire          wait_busy,
+  input  wire          wait_retry,
+  input  wire          wait_fault,
 
   // events
   output wire          evt_busy,
   output wire          evt_bucket_merged,
-  output wire          evt_bucket_aside
+  output wire          evt_bucket_aside,
+  output wire [5:0]    evt_fault_bucket
 );
 
   localparam IDLE  = 2'd0;
@@ -60,6 +72,15 @@ module l2p_merger_bucket (
   reg  [5:0]    chosen;
   reg  [11:0]   count;
   reg  [3:0]    finished;
+  reg           reloaded;
+  reg  [11:0]   quota;
+  reg  [3:0]    capped;
+  reg           ring_tag;
+  reg           ring_drop;
+  reg           waiting;
+  reg           wait_drop;
+  reg  [5:0]    wait_bucket;
+  reg  [11:0]   wait_count;
   reg           retiring;
   reg           setting_aside;
   reg           sweeping;
@@ -67,16 +88,24 @@ module l2p_merger_bucket (
   reg  [3:0]    port_read;
   reg  [3:0]    port_retire;
   reg  [3:0]    port_aside;
-  reg  [23:0]   port_bucket;
+  reg  [23:0]   port_read_bucket;
+  reg  [23:0]   port_retire_bucket;
   reg  [11:0]   port_count;
 
+  wire          guard;
+  wire [3:0]    eligible;
   wire [7:0]    offer_twice;
   wire [2:0]    offer_turn;
   wire [1:0]    offer_step;
   wire [1:0]    pick;
   wire [3:0]    finished_next;
+  wire [11:0]   count_next;
+  wire          ring_over;
+  wire          free_ring;
+  wire          exchange;
   wire          start;
-  wire          finish;
+  wire          begin_read;
+  wire          leave_now;
   wire          retire_now;
   wire          aside_now;
 
@@ -99,38 +128,65 @@ module l2p_merger_bucket (
     in_row_data <= row_data;
   end
 
+  // The banks offer a bucket until its retire or set-aside mark reaches
+  // their offer register, which takes up to seven cycles. An offer of the
+  // waiting bucket, or of the bucket just retired, is therefore passed over.
+  assign guard = waiting | (settle != 3'd0);
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_offer
+      assign eligible[b] = in_full_valid[b] & ~(guard & (in_full_bucket[6*b +: 6] == wait_bucket));
+    end
+  endgenerate
+
   // pick the next offering bank after the last one served
-  assign offer_twice = {in_full_valid, in_full_valid};
+  assign offer_twice = {eligible, eligible};
   assign offer_turn = offer_twice[{1'b0, pointer} +: 3];
   assign offer_step = offer_turn[0] ? 2'd0 : offer_turn[1] ? 2'd1 : offer_turn[2] ? 2'd2 : 2'd3;
   assign pick = pointer + offer_step;
 
-  assign start = (state == IDLE) & (|in_full_valid) & ~merge_pause & (settle == 3'd0);
+  // The ring is free once the last pass of its bucket is over. A pass
+  // reports to its slot before the ring has turned back, so this also waits
+  // for the scan. A failed or dropped bucket frees the ring with its pages
+  // untaken.
+  assign ring_over = (state == PAGES) & ~scan_running & (~next_valid | ring_fault | ring_drop) & ~ring_pending;
+
+  // move buckets between the ring and the waiting place
+  assign free_ring = ring_over & ~waiting & (settle == 3'd0);
+  assign exchange = waiting & wait_retry & ((state == IDLE) | ring_over);
+  assign start = (state == IDLE) & ~exchange & (|eligible) & ~merge_pause;
+  assign begin_read = start | exchange;
 
   // take rows while the read is open
-  assign load = in_row_valid & ~in_row_empty & {4{state == READ}};
+  assign load = in_row_valid & ~in_row_empty & {4{state == READ}} & ~capped;
   assign finished_next = finished | (in_row_valid & in_row_last);
-  // A bucket with a failed page is set aside instead of retired, once the
-  // pages already started have finished. A pass reports to its slot before
-  // the ring has turned back, so the end also waits for the scan.
-  assign finish = (state == PAGES) & pages_idle & ~scan_running & (~next_valid | fault);
-  assign retire_now = finish & ~fault & (|count);
-  assign aside_now = finish & fault;
+  assign count_next[2:0] = count[2:0] + {2'd0, load[0]};
+  assign count_next[5:3] = count[5:3] + {2'd0, load[1]};
+  assign count_next[8:6] = count[8:6] + {2'd0, load[2]};
+  assign count_next[11:9] = count[11:9] + {2'd0, load[3]};
 
-  // bucket sequence
+  // A bucket with a failed page is set aside instead of retired, once its
+  // pages already started have finished. A dropped bucket is neither, so
+  // the banks offer it again.
+  assign leave_now = waiting & ~wait_busy;
+  assign retire_now = leave_now & ~wait_fault & ~wait_drop & (|wait_count);
+  assign aside_now = leave_now & wait_fault;
+
+  // ring sequence
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       sweeping <= 1'b0;
-      busy <= 1'b0;
+      ring_tag <= 1'b0;
     end else begin
       sweeping <= 1'b0;
+      if (free_ring | exchange)
+        ring_tag <= ~ring_tag;
       case (state)
         IDLE: begin
-          if (start) begin
+          if (begin_read)
             state <= READ;
-            busy <= 1'b1;
-          end
         end
         READ: begin
           if (&finished_next) begin
@@ -143,22 +199,61 @@ module l2p_merger_bucket (
             state <= PAGES;
         end
         PAGES: begin
-          if (finish) begin
+          if (exchange)
+            state <= READ;
+          else if (free_ring)
             state <= IDLE;
-            busy <= 1'b0;
-          end
         end
       endcase
     end
   end
 
-  // The banks still offer a bucket for a few cycles after its retire or
-  // set-aside mark is sent, so wait until those offers have passed rather
-  // than read the bucket again.
+  // hold the waiting bucket
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      if (free_ring | (exchange & (state == PAGES)))
+        waiting <= 1'b1;
+      else if (leave_now | exchange)
+        waiting <= 1'b0;
+      busy <= begin_read | ((state != IDLE) & ~free_ring) | free_ring
+            | (waiting & ~leave_now & ~(exchange & (state == IDLE)));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (free_ring | (exchange & (state == PAGES))) begin
+      wait_bucket <= chosen;
+      wait_count <= count;
+    end
+  end
+
+  // Drop the ring's bucket while the waiting bucket has a page to write
+  // again, because a slot with a full retry register takes no other page.
+  // A dropped bucket leaves without a retire and is merged again when offered.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ring_drop <= 1'b0;
+      wait_drop <= 1'b0;
+    end else begin
+      if (free_ring | exchange)
+        wait_drop <= ring_drop;
+      else if (leave_now)
+        wait_drop <= 1'b0;
+      if (free_ring | exchange)
+        ring_drop <= 1'b0;
+      else if (waiting & wait_retry & (state != IDLE))
+        ring_drop <= 1'b1;
+    end
+  end
+
+  // Wait out the banks' offers after every retire or set-aside mark.
   always @(posedge clk) begin
     if (!rst_n)
       settle <= 3'd0;
-    else if (finish)
+    else if (leave_now)
       settle <= 3'd7;
     else if (settle != 3'd0)
       settle <= settle - 3'd1;
@@ -173,16 +268,25 @@ module l2p_merger_bucket (
     end
   end
 
+  // A bucket read again takes only as many rows as its first read, since
+  // rows sealed after that were not merged and must not be retired.
   always @(posedge clk) begin
-    if (start) begin
+    if (begin_read) begin
       count <= 12'd0;
       finished <= 4'd0;
+      reloaded <= exchange;
+      quota <= wait_count;
+      capped[0] <= exchange & (wait_count[2:0] == 3'd0);
+      capped[1] <= exchange & (wait_count[5:3] == 3'd0);
+      capped[2] <= exchange & (wait_count[8:6] == 3'd0);
+      capped[3] <= exchange & (wait_count[11:9] == 3'd0);
     end else if (state == READ) begin
-      count[2:0] <= count[2:0] + {2'd0, load[0]};
-      count[5:3] <= count[5:3] + {2'd0, load[1]};
-      count[8:6] <= count[8:6] + {2'd0, load[2]};
-      count[11:9] <= count[11:9] + {2'd0, load[3]};
+      count <= count_next;
       finished <= finished_next;
+      capped[0] <= reloaded & (count_next[2:0] == quota[2:0]);
+      capped[1] <= reloaded & (count_next[5:3] == quota[5:3]);
+      capped[2] <= reloaded & (count_next[8:6] == quota[8:6]);
+      capped[3] <= reloaded & (count_next[11:9] == quota[11:9]);
     end
   end
 
@@ -200,13 +304,14 @@ module l2p_merger_bucket (
     end
     if (start)
       chosen <= in_full_bucket[6*pick +: 6];
+    else if (exchange)
+      chosen <= wait_bucket;
   end
 
   // Drive each bank's port from its own registers, because the four port
   // groups lie up to 110 um apart on the west edge. Each copy has its own
   // process with the keep attribute, so synthesis neither merges the equal
   // copies nor folds them as a replicated bit.
-  genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_port
       (* keep *)
@@ -216,7 +321,7 @@ module l2p_merger_bucket (
           port_retire[b] <= 1'b0;
           port_aside[b] <= 1'b0;
         end else begin
-          port_read[b] <= start;
+          port_read[b] <= begin_read;
           port_retire[b] <= retire_now | aside_now;
           port_aside[b] <= aside_now;
         end
@@ -225,16 +330,20 @@ module l2p_merger_bucket (
       (* keep *)
       always @(posedge clk) begin
         if (start)
-          port_bucket[6*b +: 6] <= in_full_bucket[6*pick +: 6];
-        port_count[3*b +: 3] <= count[3*b +: 3];
+          port_read_bucket[6*b +: 6] <= in_full_bucket[6*pick +: 6];
+        else if (exchange)
+          port_read_bucket[6*b +: 6] <= wait_bucket;
+        port_retire_bucket[6*b +: 6] <= wait_bucket;
+        port_count[3*b +: 3] <= wait_count[3*b +: 3];
       end
     end
   endgenerate
 
   assign read_valid = port_read;
+  assign read_bucket = port_read_bucket;
   assign retire_valid = port_retire;
   assign retire_aside = port_aside;
-  assign bank_bucket = port_bucket;
+  assign retire_bucket = port_retire_bucket;
   assign retire_count = port_count;
   assign bucket = chosen;
   assign row_count = count;
@@ -242,8 +351,14 @@ module l2p_merger_bucket (
   assign load_run = in_row_run;
   assign filling = state == READ;
   assign sweep_start = sweeping;
+  assign redo = reloaded;
+  assign tag = ring_tag;
+  assign drop = ring_tag ? {ring_drop, wait_drop} : {wait_drop, ring_drop};
+  assign taking = (state == PAGES) | ((state == SWEEP) & ~sweeping);
+  assign leave = leave_now;
   assign evt_busy = busy;
   assign evt_bucket_merged = retiring;
   assign evt_bucket_aside = setting_aside;
+  assign evt_fault_bucket = wait_bucket;
 
 endmodule

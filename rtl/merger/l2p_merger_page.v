@@ -5,7 +5,17 @@ module l2p_merger_page (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire [3:0]   retry_limit,
-  input  wire         bucket_start,
+
+  // bucket tags
+  input  wire         tag,
+  input  wire [1:0]   drop,
+  input  wire         taking,
+  input  wire         leave,
+  output wire         ring_pending,
+  output wire         ring_fault,
+  output wire         wait_busy,
+  output wire         wait_retry,
+  output wire         wait_fault,
 
   // next page from the scan
   input  wire         next_valid,
@@ -28,7 +38,6 @@ module l2p_merger_page (
   output wire [21:0]  page_b,
   output wire         busy_a,
   output wire         busy_b,
-  output wire         pages_idle,
 
   // miss reads of the page about to be written
   output wire [21:0]  check_page,
@@ -63,20 +72,33 @@ module l2p_merger_page (
 
   // events
   output wire         evt_page_written,
-  output wire         evt_fault,
   output wire [21:0]  evt_fault_page
 );
 
-  wire         idle_a;
-  wire         idle_b;
   wire         ready_a;
   wire         ready_b;
   wire         track_busy_a;
   wire         track_busy_b;
   wire [21:0]  track_page_a;
   wire [21:0]  track_page_b;
-  wire [21:0]  failed_page_a;
-  wire [21:0]  failed_page_b;
+  wire         track_tag_a;
+  wire         track_tag_b;
+  wire         holding_a;
+  wire         holding_b;
+  wire         pending_a;
+  wire         pending_b;
+  wire         page_tag_a;
+  wire         page_tag_b;
+  wire         retry_busy_a;
+  wire         retry_busy_b;
+  wire         retry_tag_a;
+  wire         retry_tag_b;
+  wire         filling_a;
+  wire         filling_b;
+  wire         ending_a;
+  wire         ending_b;
+  wire         hold_a;
+  wire         hold_b;
   wire         filled_a;
   wire         filled_b;
   wire         patched_a;
@@ -97,11 +119,18 @@ module l2p_merger_page (
   wire [127:0] buffer_b;
   wire         written_a;
   wire         written_b;
-  wire         failed_a;
-  wire         failed_b;
+  wire         failed_read_a;
+  wire         failed_read_b;
+  wire         failed_write_a;
+  wire         failed_write_b;
+  wire [1:0]   failing;
+  wire [43:0]  failing_page;
+  wire [1:0]   stop;
 
-  reg          halted;
-  reg  [21:0]  halt_page;
+  reg  [1:0]   halted;
+  reg  [43:0]  halt_page;
+  reg  [21:0]  fault_page;
+  reg          first_b;
   reg          page_written;
   reg          captured_a;
   reg          captured_b;
@@ -133,7 +162,8 @@ module l2p_merger_page (
   wire [127:0] drain_data;
 
   // AXI does not order a read after a write of another ID, so a page whose
-  // write still waits for its response is not taken. The compare is
+  // write still waits for its response is not taken. Nor is a page that the
+  // waiting bucket holds in a buffer on its way to a write. The compares are
   // registered and trusted from the second cycle of the next page.
   always @(posedge clk) begin
     if (!rst_n)
@@ -143,13 +173,24 @@ module l2p_merger_page (
   end
 
   always @(posedge clk) begin
-    next_clash <= (track_busy_a & (track_page_a == next_page)) | (track_busy_b & (track_page_b == next_page));
+    next_clash <= (track_busy_a & (track_page_a == next_page)) | (track_busy_b & (track_page_b == next_page))
+                | (holding_a & (page_a == next_page)) | (holding_b & (page_b == next_page));
   end
 
   // hand the next page to a free slot
-  assign take_a = next_valid & next_seen & ~next_clash & ~halted & ready_a;
-  assign take_b = next_valid & next_seen & ~next_clash & ~halted & ~ready_a & ready_b;
+  assign take_a = next_valid & next_seen & ~next_clash & taking & ~stop[tag] & ready_a;
+  assign take_b = next_valid & next_seen & ~next_clash & taking & ~stop[tag] & ~ready_a & ready_b;
   assign take_next = take_a | take_b;
+
+  // The slot whose fill started first leads, and the other holds its bursts
+  // until the last eight beats of the leader are due. The leader's fill then
+  // ends first in whatever order the DRAM returns the two pages' data.
+  always @(posedge clk) begin
+    first_b <= filling_b & (~filling_a | first_b);
+  end
+
+  assign hold_a = first_b & filling_b & ~ending_b;
+  assign hold_b = ~first_b & filling_a & ~ending_a;
 
   // start a pass on a filled slot
   assign pass_start = ~scan_running & (filled_a | filled_b);
@@ -163,21 +204,33 @@ module l2p_merger_page (
   l2p_merger_slot u_slot_a (
     .clk            (clk),
     .rst_n          (rst_n),
-    .halt           (halted),
+    .halt           (stop),
     .retry_limit    (retry_limit),
+    .tag            (tag),
+    .taking         (taking),
     .take           (take_a),
     .take_page      (next_page),
     .page           (page_a),
     .ready          (ready_a),
-    .idle           (idle_a),
     .filled         (filled_a),
     .patched        (patched_a),
     .due            (due_a),
     .again          (again_a),
+    .holding        (holding_a),
+    .pending        (pending_a),
+    .page_tag       (page_tag_a),
     .track_busy     (track_busy_a),
     .track_page     (track_page_a),
+    .track_tag      (track_tag_a),
+    .retry_busy     (retry_busy_a),
+    .retry_tag      (retry_tag_a),
     .other_busy     (track_busy_b),
     .other_page     (track_page_b),
+    .other_holding  (holding_b),
+    .other_held_page (page_b),
+    .read_hold      (hold_a),
+    .filling_now    (filling_a),
+    .fill_ending    (ending_a),
     .burst_request  (request_a),
     .burst          (burst_a),
     .burst_grant    (read_grant & request_a),
@@ -200,28 +253,40 @@ module l2p_merger_page (
     .write_error    (write_error),
     .buffer_data    (buffer_a),
     .written        (written_a),
-    .failed         (failed_a),
-    .failed_page    (failed_page_a)
+    .failed_read    (failed_read_a),
+    .failed_write   (failed_write_a)
   );
 
   l2p_merger_slot u_slot_b (
     .clk            (clk),
     .rst_n          (rst_n),
-    .halt           (halted),
+    .halt           (stop),
     .retry_limit    (retry_limit),
+    .tag            (tag),
+    .taking         (taking),
     .take           (take_b),
     .take_page      (next_page),
     .page           (page_b),
     .ready          (ready_b),
-    .idle           (idle_b),
     .filled         (filled_b),
     .patched        (patched_b),
     .due            (due_b),
     .again          (again_b),
+    .holding        (holding_b),
+    .pending        (pending_b),
+    .page_tag       (page_tag_b),
     .track_busy     (track_busy_b),
     .track_page     (track_page_b),
+    .track_tag      (track_tag_b),
+    .retry_busy     (retry_busy_b),
+    .retry_tag      (retry_tag_b),
     .other_busy     (track_busy_a),
     .other_page     (track_page_a),
+    .other_holding  (holding_a),
+    .other_held_page (page_a),
+    .read_hold      (hold_b),
+    .filling_now    (filling_b),
+    .fill_ending    (ending_b),
     .burst_request  (request_b),
     .burst          (burst_b),
     .burst_grant    (read_grant & ~request_a),
@@ -244,8 +309,8 @@ module l2p_merger_page (
     .write_error    (write_error),
     .buffer_data    (buffer_b),
     .written        (written_b),
-    .failed         (failed_b),
-    .failed_page    (failed_page_b)
+    .failed_read    (failed_read_b),
+    .failed_write   (failed_write_b)
   );
 
   // page read bursts, slot A first
@@ -341,31 +406,69 @@ module l2p_merger_page (
   assign beat_load = transfer;
   assign beat_data = {drain_data, low_half};
 
-  // Mark the bucket failed when a page fails its last attempt. No new page
-  // is taken then, and the pages already started finish.
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      halted <= 1'b0;
-      page_written <= 1'b0;
-    end else begin
-      page_written <= written_a | written_b;
-      if (failed_a | failed_b)
-        halted <= 1'b1;
-      else if (bucket_start)
-        halted <= 1'b0;
+  // A bucket is marked failed when one of its pages fails its last attempt.
+  // No new page is taken for it then, and its pages already started finish.
+  // Each bucket tag keeps its own mark and failed page until its bucket
+  // leaves the merger.
+  genvar t;
+  generate
+    for (t = 0; t < 2; t = t + 1) begin : g_tag
+      wire read_a;
+      wire read_b;
+      wire write_a;
+      wire write_b;
+
+      assign read_a = failed_read_a & (page_tag_a == t);
+      assign read_b = failed_read_b & (page_tag_b == t);
+      assign write_a = failed_write_a & (track_tag_a == t);
+      assign write_b = failed_write_b & (track_tag_b == t);
+      assign failing[t] = read_a | read_b | write_a | write_b;
+      assign failing_page[22*t +: 22] = read_a ? page_a : write_a ? track_page_a : read_b ? page_b : track_page_b;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          halted[t] <= 1'b0;
+        else if (failing[t])
+          halted[t] <= 1'b1;
+        else if (leave & (tag != t))
+          halted[t] <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (~halted[t] & failing[t])
+          halt_page[22*t +: 22] <= failing_page[22*t +: 22];
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
-    if (~halted & (failed_a | failed_b))
-      halt_page <= failed_a ? failed_page_a : failed_page_b;
+    if (!rst_n)
+      page_written <= 1'b0;
+    else
+      page_written <= written_a | written_b;
   end
 
-  assign busy_a = ~idle_a;
-  assign busy_b = ~idle_b;
-  assign pages_idle = idle_a & idle_b;
+  // stop takes and retries of failed or dropped buckets
+  assign stop = halted | drop;
+
+  // report the waiting bucket's failed page
+  always @(posedge clk) begin
+    fault_page <= tag ? halt_page[21:0] : halt_page[43:22];
+  end
+
+  // follow each bucket's pages in the slots
+  assign ring_pending = (pending_a & (page_tag_a == tag)) | (retry_busy_a & (retry_tag_a == tag))
+                      | (pending_b & (page_tag_b == tag)) | (retry_busy_b & (retry_tag_b == tag));
+  assign wait_retry = (retry_busy_a & (retry_tag_a != tag)) | (retry_busy_b & (retry_tag_b != tag));
+  assign wait_busy = wait_retry
+                   | (holding_a & (page_tag_a != tag)) | (track_busy_a & (track_tag_a != tag))
+                   | (holding_b & (page_tag_b != tag)) | (track_busy_b & (track_tag_b != tag));
+  assign ring_fault = halted[tag];
+  assign wait_fault = halted[~tag];
+
+  assign busy_a = holding_a & (page_tag_a == tag);
+  assign busy_b = holding_b & (page_tag_b == tag);
   assign evt_page_written = page_written;
-  assign evt_fault = halted;
-  assign evt_fault_page = halt_page;
+  assign evt_fault_page = fault_page;
 
 endmodule

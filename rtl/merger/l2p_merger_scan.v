@@ -11,6 +11,7 @@ module l2p_merger_scan #(
   input  wire [11:0]  row_count,
   input  wire         sweep_start,
   output wire         sweep_done,
+  input  wire         redo,
 
   // page passes
   input  wire         pass_start,
@@ -200,10 +201,12 @@ module l2p_merger_scan #(
 
   // The first two unfinished pages that no slot holds are the next pages,
   // so a slot that frees up need not wait for the next pass to find one.
+  // A bucket read again for a page write that failed has no next pages,
+  // and its sweep drops no entry a second time.
   assign keep_now = passing ? staged_keep : (staged_live & ~staged_bad);
   assign candidate = settle & keep_now & ~staged_done & ~(busy_a & match_a) & ~(busy_b & match_b)
-                   & ~(found & match_found) & ~spare;
-  assign dropping = settle & ~passing & staged_bad;
+                   & ~(found & match_found) & ~spare & ~redo;
+  assign dropping = settle & ~passing & staged_bad & ~redo;
 
   // walk the ring
   always @(posedge clk) begin

@@ -3,27 +3,39 @@
 module l2p_merger_slot (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         halt,
+  input  wire [1:0]   halt,
   input  wire [3:0]   retry_limit,
+  input  wire         tag,
+  input  wire         taking,
 
   // page assignment
   input  wire         take,
   input  wire [21:0]  take_page,
   output wire [21:0]  page,
   output wire         ready,
-  output wire         idle,
   output wire         filled,
   output wire         patched,
   output wire         due,
   output wire         again,
+  output wire         holding,
+  output wire         pending,
+  output wire         page_tag,
 
-  // pages of both write trackers
+  // pages of both write trackers and retry registers
   output wire         track_busy,
   output wire [21:0]  track_page,
+  output wire         track_tag,
+  output wire         retry_busy,
+  output wire         retry_tag,
   input  wire         other_busy,
   input  wire [21:0]  other_page,
+  input  wire         other_holding,
+  input  wire [21:0]  other_held_page,
 
   // page read
+  input  wire         read_hold,
+  output wire         filling_now,
+  output wire         fill_ending,
   output wire         burst_request,
   output wire [2:0]   burst,
   input  wire         burst_grant,
@@ -52,8 +64,8 @@ module l2p_merger_slot (
 
   // outcome
   output wire         written,
-  output wire         failed,
-  output wire [21:0]  failed_page
+  output wire         failed_read,
+  output wire         failed_write
 );
 
   localparam IDLE    = 3'd0;
@@ -65,6 +77,7 @@ module l2p_merger_slot (
 
   reg  [2:0]   state;
   reg  [21:0]  held_page;
+  reg          held_tag;
   reg  [3:0]   retries;
   reg  [3:0]   bursts;
   reg  [6:0]   beats;
@@ -72,6 +85,7 @@ module l2p_merger_slot (
 
   reg          tracking;
   reg  [21:0]  tracked_page;
+  reg          tracked_tag;
   reg  [3:0]   tracked_retries;
   reg  [3:0]   responses;
   reg          write_failed;
@@ -80,6 +94,7 @@ module l2p_merger_slot (
   reg          retry_seen;
   reg          retry_clash;
   reg  [21:0]  retry_page;
+  reg          retry_owner;
   reg  [3:0]   retry_count;
 
   wire         filling;
@@ -104,16 +119,17 @@ module l2p_merger_slot (
   // read attempt outcome
   assign filling = state == FILL;
   assign fill_done = filling & read_high & (beats == 7'd127);
-  assign read_retry = fill_done & read_failed & (retries < retry_limit) & ~halt;
+  assign read_retry = fill_done & read_failed & (retries < retry_limit) & ~halt[held_tag];
   assign read_fault = fill_done & read_failed & (retries >= retry_limit);
 
   // write attempt outcome
   assign write_done = tracking & (responses == 4'd8) & ~retry_valid;
-  assign write_retry = write_done & write_failed & (tracked_retries < retry_limit) & ~halt;
+  assign write_retry = write_done & write_failed & (tracked_retries < retry_limit) & ~halt[tracked_tag];
   assign write_fault = write_done & write_failed & (tracked_retries >= retry_limit);
 
-  // A page to write again is read before any new page.
-  assign take_retry = (state == IDLE) & retry_valid & retry_seen & ~retry_clash & ~halt;
+  // A page to write again is read before any new page, once the ring holds
+  // its bucket.
+  assign take_retry = (state == IDLE) & retry_valid & retry_seen & ~retry_clash & taking & (retry_owner == tag) & ~halt[tag];
   assign start_fill = take | take_retry | read_retry;
 
   // slot sequence
@@ -155,13 +171,15 @@ module l2p_merger_slot (
     end
   end
 
-  // page and attempt count
+  // page, bucket tag and attempt count
   always @(posedge clk) begin
     if (take) begin
       held_page <= take_page;
+      held_tag <= tag;
       retries <= 4'd0;
     end else if (take_retry) begin
       held_page <= retry_page;
+      held_tag <= retry_owner;
       retries <= retry_count;
     end else if (read_retry) begin
       retries <= retries + 4'd1;
@@ -200,6 +218,7 @@ module l2p_merger_slot (
   always @(posedge clk) begin
     if (drain_start) begin
       tracked_page <= held_page;
+      tracked_tag <= held_tag;
       tracked_retries <= retries;
       responses <= 4'd0;
       write_failed <= 1'b0;
@@ -209,29 +228,32 @@ module l2p_merger_slot (
     end
   end
 
-  // keep a failed write for another attempt, dropped when the bucket halts
+  // keep a failed write for another attempt, dropped when its bucket halts
   always @(posedge clk) begin
     if (!rst_n)
       retry_valid <= 1'b0;
     else if (write_retry)
       retry_valid <= 1'b1;
-    else if (take_retry | halt)
+    else if (take_retry | halt[retry_owner])
       retry_valid <= 1'b0;
   end
 
   always @(posedge clk) begin
     if (write_retry) begin
       retry_page <= tracked_page;
+      retry_owner <= tracked_tag;
       retry_count <= tracked_retries + 4'd1;
     end
   end
 
   // AXI does not order a read after a write of another ID, so the retry
-  // waits while the other tracker still writes the same page. The compare
-  // is registered and trusted from the second cycle of the retry.
+  // waits while the other tracker still writes the same page. A page of the
+  // other bucket can also sit in the other buffer on its way to a write, and
+  // the retry waits for that one too. The compares are registered and
+  // trusted from the second cycle of the retry.
   always @(posedge clk) begin
     retry_seen <= retry_valid;
-    retry_clash <= other_busy & (other_page == retry_page);
+    retry_clash <= (other_busy & (other_page == retry_page)) | (other_holding & (other_held_page == retry_page));
   end
 
   // Page beat k fills words 2k and 2k+1, low half first. Patches and the
@@ -264,18 +286,25 @@ module l2p_merger_slot (
 
   assign page = held_page;
   assign ready = (state == IDLE) & ~retry_valid;
-  assign idle = (state == IDLE) & ~tracking & ~retry_valid;
   assign filled = state == FILLED;
   assign patched = (state == PATCHED) & ~tracking;
   assign due = (state == PASS) | (state == PATCHED);
   assign again = retries != 4'd0;
+  assign holding = state != IDLE;
+  assign pending = filling | (state == FILLED) | (state == PASS);
+  assign page_tag = held_tag;
   assign track_busy = tracking;
   assign track_page = tracked_page;
-  assign burst_request = filling & (bursts != 4'd8);
+  assign track_tag = tracked_tag;
+  assign retry_busy = retry_valid;
+  assign retry_tag = retry_owner;
+  assign filling_now = filling;
+  assign fill_ending = &beats[6:3];
+  assign burst_request = filling & (bursts != 4'd8) & ~read_hold;
   assign burst = bursts[2:0];
   assign buffer_data = sram_data;
   assign written = write_done & ~write_failed;
-  assign failed = read_fault | write_fault;
-  assign failed_page = write_fault ? tracked_page : held_page;
+  assign failed_read = read_fault;
+  assign failed_write = write_fault;
 
 endmodule
