@@ -350,9 +350,11 @@ under Message model.
        parked insert's row is sealed when it is written, and the flush waits
        for it.
    * - When does the merger take the next bucket?
-     - When every page write of the current bucket has been issued. A page
-       read then waits while the other staging buffer holds the same page or
-       a write of that page waits for its response.
+     - When the last pass of the current bucket is over, while its last
+       pages may still drain and wait for their write responses. A page
+       read of the next bucket waits while a staging buffer holds the same
+       page for the bucket before or a write of that page waits for its
+       response.
    * - Which miss reads does a page write wait for?
      - Those of its page that are queued or outstanding when its page read
        ends with OKAY data. A page that is tried again notes them again at
@@ -744,9 +746,9 @@ page and section where it belongs.
 * :doc:`microarchitecture`, Bank ports. The fence also marks the bucket of
   an insert parked ahead of it.
 * :doc:`microarchitecture`, Ordering inside the merger. A page read is not
-  issued while the other staging buffer holds the same page or a write of
-  it waits for its response. The merger takes the next bucket once every
-  page write of the current one is issued.
+  issued while a staging buffer holds the same page for the bucket before
+  or a write of it waits for its response. The merger takes the next
+  bucket once the last pass of the current one is over.
 * :doc:`microarchitecture`, Front end. The kill mark is checked in the
   cycle that the insert would enter the crossbar stage. A marked relocation
   answers ``killed`` only once a marking update has inserted. Until every

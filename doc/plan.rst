@@ -591,23 +591,26 @@ each sealed row of a bucket.
 
 The merge rate bounds a long stream of updates. A page moves as 4,096 bytes
 through a 128-bit staging port, which is 256 cycles to fill and 256 cycles
-to drain. With the two staging SRAMs alternating, the merger finishes about
-one page every 256 cycles and moves 16 bytes per cycle in each direction
-(14.4 GB/s at 900 MHz). Random updates land one to a page, so after the
-journal fills they are accepted at about one per 256 cycles.
+to drain. With the two staging SRAMs alternating, one filling while the
+other drains, no merger can finish pages faster than one every 256 cycles,
+and it then moves 16 bytes per cycle in each direction (14.4 GB/s at
+900 MHz). The patch pass between fill and drain and the change from one
+bucket to the next add to that, and the merger writes a page about every
+272 cycles. Random updates land one to a page, so after the journal fills
+they are accepted at that rate.
 
-The staging SRAM has one port, so a buffer's turn is its fill, the patch
-pass over the page's entries and its drain, and the two buffers give one
-page about every 270 cycles within a bucket. Each bucket adds a short
-change-over. The bench holds the rate to 282 cycles a page (256 with a 10%
-margin) over 256 pages in eight buckets with a DRAM that answers after 4
-cycles, and measures 279. That case stays within 282 cycles while DRAM
-answers a page write within about 100 cycles, and reads 285 cycles at 200
-and 298 at 300. With random updates and the journal full, about 22 pages
-make a bucket, and a page is written, and an update accepted, about every
-284 cycles with a 4-cycle DRAM. Updates to
-neighbouring LBAs share pages. A page holds four LBAs of each bucket in
-every bank, so one page write can carry up to 16 entries of a bucket.
+The bench holds the rate to 282 cycles a page (256 with a 10% margin) with
+a DRAM that answers after 4 cycles: over 256 pages in eight buckets, with
+consecutive pages (272) and with random pages and the read data of the two
+page IDs returned in random order (272 whole bursts, 272 interleaved
+beats), and under a stream of random updates that keeps the journal full,
+both for pages written (271) and for updates accepted. The page rates of the
+first three cases stay within 282 while DRAM answers a page write within
+275 cycles, and read 283 at 300.
+
+Updates to neighbouring LBAs share pages. A page holds four LBAs of each
+bucket in every bank, so one page write can carry up to 16 entries of a
+bucket.
 
 The bench measures the lookup figures as ``hit_latency_cycles`` and
 ``hit_requests_per_kcycle`` (1,000 is one per cycle).
