@@ -43,6 +43,15 @@ define top_openroad
 	@echo "== $(or $(3),$(1)) l2p_top done, log $(OUT)/l2p_top/logs/$(or $(3),$(1)).log"
 endef
 
+# Stop a stage whose global route wrapped a gcell's capacity (GRT-0114),
+# since the route then counts room that is not there.
+define check_capacity
+	@count=$$(grep -c "GRT-0114" $(OUT)/l2p_top/logs/$(1).log); \
+	if [ "$$count" != "0" ]; then \
+	  rm -f $@; echo "== $(1) l2p_top FAILED: $$count gcell capacities wrapped (GRT-0114), log $(OUT)/l2p_top/logs/$(1).log"; exit 1; \
+	fi
+endef
+
 .PHONY: views-l2p_top synth-l2p_top floorplan-l2p_top gplace-l2p_top place-l2p_top \
   cts-l2p_top grt-l2p_top route-l2p_top final-l2p_top gds-l2p_top \
   check-sdc-l2p_top early-l2p_top clean-l2p_top
@@ -108,6 +117,7 @@ $(OUT)/l2p_top/gplace.inputs: $(OUT)/l2p_top/2_floorplan.odb FORCE
 
 $(OUT)/l2p_top/3_gplace.odb: $(OUT)/l2p_top/gplace.inputs
 	$(call top_openroad,gplace)
+	$(call check_capacity,gplace)
 
 # port buffers, repair, legal placement, placed timing, congestion and picture
 $(OUT)/l2p_top/place.inputs: $(OUT)/l2p_top/3_gplace.odb FORCE
@@ -133,6 +143,7 @@ $(OUT)/l2p_top/grt.inputs: $(OUT)/l2p_top/5_1_cts.odb FORCE
 
 $(OUT)/l2p_top/5_2_grt.odb: $(OUT)/l2p_top/grt.inputs
 	$(call top_openroad,grt)
+	$(call check_capacity,grt)
 
 # detailed route
 $(OUT)/l2p_top/route.inputs: $(OUT)/l2p_top/5_2_grt.odb FORCE

@@ -25,20 +25,30 @@ if {[info exists ::env(COLUMN_ADJUSTMENTS)]} {
   set column_adjustments $::env(COLUMN_ADJUSTMENTS)
 }
 
+# A region adjustment takes a share of the tracks of the gcells at the
+# region's edges, and where such a gcell has no track left, because a
+# partition covers it, its capacity wraps to 65,535 (GRT-0114). In run
+# top-29 that gave 454 gcell edges of M3 along the column's edges
+# unlimited room, so the global route showed no overflow where the
+# detailed router then left most of its markers. The column therefore
+# stops this far short of the partitions, more than two gcells of 0.54 um.
+set region_inset 1.5
+
 # set the router's layer adjustments, the column's over the rest
 proc set_route_adjustments {} {
-  global route_adjustments column_adjustments
+  global route_adjustments column_adjustments region_inset
   dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set left [expr {double([[[$block findInst u_bank0] getBBox] xMax]) / $dbu}]
-  set right [expr {double([[[$block findInst u_bank1] getBBox] xMin]) / $dbu}]
-  set column [list $left [expr {double([$core yMin]) / $dbu}] $right [expr {double([$core yMax]) / $dbu}]]
+  set left [expr {double([[[$block findInst u_bank0] getBBox] xMax]) / $dbu + $region_inset}]
+  set right [expr {double([[[$block findInst u_bank1] getBBox] xMin]) / $dbu - $region_inset}]
+  set bottom [expr {double([$core yMin]) / $dbu + $region_inset}]
+  set top [expr {double([$core yMax]) / $dbu - $region_inset}]
   dict for {layer adjustment} $column_adjustments {
-    set_global_routing_region_adjustment $column -layer $layer -adjustment $adjustment
+    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment $adjustment
   }
   puts "Centre column [format {%.2f to %.2f um} $left $right]: layer adjustments $column_adjustments"
 }
