@@ -524,13 +524,16 @@ package l2p_model_pkg;
       problem($sformatf("insert of LBA %08h answered error, but the model no longer holds it", lba));
     endfunction
 
-    // Loosen a bucket whose order of inserts the model cannot know
+    // Loosen a bucket whose order of inserts the model cannot know. Its
+    // sealed count can then part from the bank's, and a merge of that
+    // index reads every bank, so the index is loosened in all four banks.
     function void loosen(journal_bucket jb, bit [31:0] lba);
       if (will_set_aside[bucket_of(lba)] || set_aside[bucket_of(lba)]) begin
         problem($sformatf("LBA %08h: a race in a set-aside bucket, which the model cannot follow", lba));
         return;
       end
       make_loose(jb);
+      mark_index_loose(bucket_of(lba));
     endfunction
 
     function void place(journal_bucket jb, entry_t entry, bit [1:0] flips);
