@@ -187,6 +187,7 @@ module l2p_bank #(
   reg                 merge_pending;
   reg  [5:0]          merge_bucket;
   reg                 merge_started;
+  reg                 merge_open;
   reg  [2:0]          merge_run;
   reg  [2:0]          merge_left;
   reg                 side_valid;
@@ -403,6 +404,8 @@ module l2p_bank #(
     .full_threshold (full_threshold),
     .retire_pending (retire_pending),
     .retire_bucket  (retire_bucket),
+    .merge_open     (merge_open),
+    .merge_bucket   (merge_bucket),
     .full_valid     (full_valid),
     .full_bucket    (full_bucket),
     .flush_pending  (flush_pending)
@@ -862,6 +865,16 @@ module l2p_bank #(
       retire_arrived <= mg_retire_valid;
       read_arrived <= mg_read_valid;
     end
+  end
+
+  // step the offer past the bucket under merge until its retire
+  always @(posedge clk) begin
+    if (~reset_n)
+      merge_open <= 1'b0;
+    else if (read_arrived)
+      merge_open <= 1'b1;
+    else if (retire_arrived & (retire_bucket == merge_bucket))
+      merge_open <= 1'b0;
   end
 
   // take merge reads and retires

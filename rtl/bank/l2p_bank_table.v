@@ -50,6 +50,8 @@ module l2p_bank_table #(
   input  wire [2:0]  full_threshold,
   input  wire        retire_pending,
   input  wire [5:0]  retire_bucket,
+  input  wire        merge_open,
+  input  wire [5:0]  merge_bucket,
   output reg         full_valid,
   output reg  [5:0]  full_bucket,
   output wire        flush_pending
@@ -176,12 +178,12 @@ module l2p_bank_table #(
 
   // offer one bucket at a time, stepping on when it needs no merge
   assign offer_retiring = retire_pending & (retire_bucket == full_bucket);
-  assign offer = need[full_bucket] & ~offer_retiring;
+  assign offer = need[full_bucket] & ~offer_retiring & ~(merge_open & (merge_bucket == full_bucket));
 
-  // offer the bucket of a stopped insert, then that of a parked one, ahead of the others
   assign held_bucket = (stopped_wait & need[stopped_bucket]) ? stopped_bucket : parked_bucket;
   assign jump = ((stopped_wait & need[stopped_bucket]) | (parked_wait & need[parked_bucket]))
-              & (full_bucket != held_bucket) & ~(retire_pending & (retire_bucket == held_bucket));
+              & (full_bucket != held_bucket) & ~(retire_pending & (retire_bucket == held_bucket))
+              & ~(merge_open & (merge_bucket == held_bucket));
 
   always @(posedge clk) begin
     if (~rst_n) begin
