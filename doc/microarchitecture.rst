@@ -186,8 +186,9 @@ register.
      - out
      - A bucket that needs a merge: full, or sealed by a flush, and not set
        aside. The bank offers the bucket of its stopped insert first, then
-       that of its parked insert, then the others in turn. An offer is held
-       while its bucket needs a merge, until its retire arrives.
+       that of its parked insert, then the others in turn. It does not
+       offer the bucket of its last merge read until a retire or set-aside
+       mark of that bucket arrives.
    * - ``mg_read_valid``, ``mg_read_bucket[5:0]``
      - in
      - One pulse asks for the sealed rows of a bucket that this bank holds
@@ -431,15 +432,12 @@ first in whatever order DRAM returns the two pages' data, and the read data
 channel stays busy while DRAM answers a read within about 10 cycles.
 
 The next bucket is read once the last pass of the ring's bucket is over and
-a bank offers another bucket. A bank keeps offering a bucket until its
-retire arrives, so when every bank offers the waiting bucket, as when all
-banks fill the same buckets, the next bucket is read only after that retire
-and the seven cycles below. With DRAM answering after four cycles this adds
-about 300 cycles to each bucket, and with 32 pages in each bucket a page is
-written about every 279 cycles. When a bank offers another bucket, the
-change costs a few tens of cycles. With random updates and the journal
-full, the banks mostly offer other buckets, and a page is written about
-every 272 cycles.
+a bank offers another bucket. A bank does not offer the bucket of its last
+merge read until that bucket's retire arrives, so the change costs a few
+tens of cycles whenever another bucket is full. With DRAM answering after
+four cycles a page is written about every 272 cycles, whether the pages of a
+bucket are consecutive or spread and in any order of the read data, and
+about every 271 cycles with random updates and the journal full.
 
 The request port stops while a bank's stopped insert waits for its bucket
 (Interface, Requests that meet). Each bank therefore offers the

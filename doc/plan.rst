@@ -595,21 +595,18 @@ to drain. With the two staging SRAMs alternating, one filling while the
 other drains, no merger can finish pages faster than one every 256 cycles,
 and it then moves 16 bytes per cycle in each direction (14.4 GB/s at
 900 MHz). The patch pass between fill and drain and the change from one
-bucket to the next add to that. With a DRAM that answers after 4 cycles the
-merger writes a page about every 279 cycles when the banks fill the same
-buckets, because each bank offers the bucket under merge until its retire
-and the next bucket waits for that. Random updates fill different buckets
-in each bank, so after the journal fills a page is written, and an update
-accepted, about every 272 cycles.
+bucket to the next add to that, and the merger writes a page about every
+272 cycles. Random updates land one to a page, so after the journal fills
+they are accepted at that rate.
 
 The bench holds the rate to 282 cycles a page (256 with a 10% margin) with
-a DRAM that answers after 4 cycles: over 256 pages in eight buckets of every
-bank, with consecutive pages (279) and with random pages and the read data
-of the two page IDs returned in random order (280 whole bursts, 280
-interleaved beats), and under a stream of random updates that keeps the
-journal full, both for pages written (272) and for updates accepted. The
+a DRAM that answers after 4 cycles: over 256 pages in eight buckets, with
+consecutive pages (272) and with random pages and the read data of the two
+page IDs returned in random order (272 whole bursts, 272 interleaved
+beats), and under a stream of random updates that keeps the journal full,
+both for pages written (271) and for updates accepted. The page rates of the
 first three cases stay within 282 while DRAM answers a page write within
-about 90 cycles, and read 282.4 at 100, 285 at 200 and 298 at 300.
+275 cycles, and read 283 at 300.
 
 Updates to neighbouring LBAs share pages. A page holds four LBAs of each
 bucket in every bank, so one page write can carry up to 16 entries of a
