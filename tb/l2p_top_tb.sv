@@ -906,7 +906,7 @@ module l2p_top_tb;
       "threshold": fork run_threshold(); join
       "model_traces": fork run_model_traces(); join
       "set_aside_read", "set_aside_many", "write_fault", "kill_refused", "probe_alias", "miss_stream", "crowded_park", "held_aside",
-      "run_rotation", "open_row_merge", "lone_park", "short_reset", "joint_reset", "power_on",
+      "run_rotation", "open_row_merge", "lone_park", "offer_order", "short_reset", "joint_reset", "power_on",
       "abutting_resets", "reset_csr_merge", "page_rate", "spread_pages", "spread_pages_interleaved",
       "journal_full": fork run_case(test); join
       default: begin

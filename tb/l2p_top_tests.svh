@@ -2271,6 +2271,7 @@
     fork case_crowded_park(); join
     fork case_lone_park(); join
     fork case_open_row_merge(); join
+    fork case_offer_order(); join
     finish_run(1);
   endtask
 
@@ -3614,6 +3615,148 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Held buckets ahead of the other full buckets
+
+  // The n-th insert of a bucket cycles through five LBAs on two map pages
+  // that no other bucket uses, so every fifth insert seals the active row
+  function automatic bit [31:0] cycled_lba(int bank, int bucket, bit [21:0] page, int n);
+    if (n % 5 == 4) begin
+      return lba_at(bank, bucket, page + 22'd1, 0);
+    end
+    return lba_at(bank, bucket, page, n % 5);
+  endfunction
+
+  function automatic longint bucket_page_reads(int bank, int bucket, bit [21:0] page);
+    return page_reads(cycled_lba(bank, bucket, page, 0)) + page_reads(cycled_lba(bank, bucket, page, 4));
+  endfunction
+
+  // With merges paused, one bank fills a first bucket alone, so that its
+  // offer rests there, then the three buckets above it and the held buckets
+  // just below it, which the offer reaches last in turn. The first page read
+  // of each bucket gives the merge order. The bucket after a stopped one is
+  // offered as soon as the stopped bucket is read, so the parked bucket may
+  // come third.
+  task automatic offer_order_round(int bank, bit stop, bit [21:0] page);
+    bit [31:0] held_lbas[$];
+    bit [31:0] lba;
+    bit [31:0] parks;
+    int buckets[$];
+    int inserts[$];
+    int order[$];
+    longint reads_before[$];
+    bit seen[$];
+    longint start;
+    int first;
+    int parked;
+    int stopped;
+    int position;
+    string merged;
+    string limit;
+
+    // Place the held buckets just below the first one
+    first = $urandom_range(63);
+    stopped = (first + 63) % 64;
+    parked = stop ? (first + 62) % 64 : stopped;
+    for (int n = 0; n < 4; n++) begin
+      buckets.push_back((first + n) % 64);
+      inserts.push_back(4 * model.threshold + 1);
+    end
+    buckets.push_back(parked);
+    inserts.push_back(4 * model.runs);
+    if (stop) begin
+      buckets.push_back(stopped);
+      inserts.push_back(4 * model.runs);
+    end
+
+    // Fill the first bucket alone and let the offer settle on it
+    set_pause(1);
+    for (int n = 0; n < inserts[0]; n++) begin
+      void'(update(cycled_lba(bank, buckets[0], page, n)));
+    end
+    wait_quiet();
+    cycles(100);
+
+    // Fill the other buckets, the held ones to their last entry
+    for (int i = 1; i < buckets.size(); i++) begin
+      for (int n = 0; n < inserts[i]; n++) begin
+        void'(update(cycled_lba(bank, buckets[i], page + 22'(2 * i), n)));
+      end
+    end
+    wait_quiet();
+
+    // Park one insert, then stop another
+    reg_read(REG_CNT_PARK, parks);
+    for (int i = 4; i < buckets.size(); i++) begin
+      lba = cycled_lba(bank, buckets[i], page + 22'(2 * i), inserts[i]);
+      if (!model.would_park(lba)) begin
+        fail("bench: the bucket should be out of rows");
+      end
+      held_lbas.push_back(lba);
+      void'(update(lba));
+      wait_quiet();
+    end
+    expect_reg(REG_CNT_PARK, parks + 1, $sformatf("bank %0d with one parked insert", bank));
+
+    // Release the merges and record the first page read of each bucket
+    foreach (buckets[i]) begin
+      reads_before.push_back(bucket_page_reads(bank, buckets[i], page + 22'(2 * i)));
+      seen.push_back(0);
+    end
+    set_pause(0);
+    start = bench_log_pkg::cycle;
+    while (order.size() < buckets.size() && bench_log_pkg::cycle - start < 40000) begin
+      @(posedge clk);
+      foreach (buckets[i]) begin
+        if (!seen[i] && bucket_page_reads(bank, buckets[i], page + 22'(2 * i)) > reads_before[i]) begin
+          seen[i] = 1;
+          order.push_back(buckets[i]);
+        end
+      end
+    end
+    merged = "";
+    foreach (order[i]) begin
+      merged = {merged, $sformatf(" %0d", order[i])};
+    end
+    note($sformatf("bank %0d merged buckets%s with the insert in bucket %0d parked%s", bank, merged, parked,
+                   stop ? $sformatf(" and in bucket %0d stopped", stopped) : ""));
+
+    // Check the order of the held buckets
+    if (order.size() != buckets.size()) begin
+      fail($sformatf("bank %0d: %0d of %0d full buckets read within 40000 cycles", bank, order.size(), buckets.size()));
+    end
+    position = order.size();
+    foreach (order[i]) begin
+      if (order[i] == parked && position == order.size()) begin
+        position = i;
+      end
+    end
+    if (stop && (order.size() == 0 || order[0] != stopped)) begin
+      fail($sformatf("bank %0d did not merge the bucket of its stopped insert (%0d) first", bank, stopped));
+    end
+    if (position > (stop ? 2 : 0)) begin
+      limit = stop ? "at most the stopped one and one more" : "none";
+      fail($sformatf("bank %0d merged the bucket of its parked insert (%0d) after %0d other full buckets, expected %s",
+                     bank, parked, position, limit));
+    end
+
+    // Flush the held inserts into DRAM
+    flush_all(1);
+    expect_in_dram(held_lbas, $sformatf("held insert of bank %0d after the flush", bank));
+  endtask
+
+  task automatic case_offer_order();
+    bit [21:0] page;
+
+    note("case offer_order: every bank merges the buckets of its stopped and parked inserts ahead of its other full buckets");
+    page = 22'h017000 + 22'($urandom_range(3583));
+    flush_all(1);
+    for (int round = 0; round < 8; round++) begin
+      fork offer_order_round(round / 2, round % 2 == 1, page + 22'(16 * round)); join
+    end
+    note("case offer_order done");
+  endtask
+
+  // ------------------------------------------------------------------
   // Joint reset under traffic, with a register response waiting
 
   task automatic case_joint_reset();
@@ -3933,6 +4076,7 @@
       "run_rotation": fork case_run_rotation(); join
       "open_row_merge": fork case_open_row_merge(); join
       "lone_park": fork case_lone_park(); join
+      "offer_order": fork case_offer_order(); join
       "reset_csr_merge": fork case_reset_csr_merge(); join
       "page_rate": fork case_page_rate(); join
       "spread_pages": fork case_spread_pages(0); join
