@@ -16,23 +16,24 @@ l2p_bank,setup_slack_ns,0.003081
 l2p_bank,synth_cells,26356
 l2p_bank,timed_endpoints,21796
 l2p_bank,wire_length_um,264188
-l2p_merger,bench_cycles,129548
+l2p_merger,bench_cycles,112712
 l2p_merger,bench_deltas_held_at_first_park,1470
 l2p_merger,bench_hit_latency_cycles,11
 l2p_merger,bench_hit_requests_per_kcycle,1000
 l2p_merger,bench_hit_requests_per_kcycle_merging,1000
-l2p_merger,cell_area_um2,5089.27
-l2p_merger,core_area_um2,12398.4
-l2p_merger,die_area_um2,13813
+l2p_merger,bench_journal_full_longest_update_wait_cycles,28042
+l2p_merger,cell_area_um2,5255.73
+l2p_merger,core_area_um2,12639.1
+l2p_merger,die_area_um2,14057.5
 l2p_merger,excepted_endpoints,0
 l2p_merger,exceptions,2
-l2p_merger,hold_slack_ns,-0.033329
+l2p_merger,hold_slack_ns,-0.013596
 l2p_merger,period_ns,1.111
-l2p_merger,power_mw,21.0507
-l2p_merger,setup_slack_ns,-0.037629
-l2p_merger,synth_cells,22260
-l2p_merger,timed_endpoints,35828
-l2p_merger,wire_length_um,336955
+l2p_merger,power_mw,21.7606
+l2p_merger,setup_slack_ns,-0.024897
+l2p_merger,synth_cells,22846
+l2p_merger,timed_endpoints,36363
+l2p_merger,wire_length_um,337159
 l2p_top,bench_cycles,129548
 l2p_top,bench_deltas_held_at_first_park,1470
 l2p_top,bench_hit_latency_cycles,11
