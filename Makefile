@@ -58,10 +58,13 @@ ci-floorplan-l2p_top: ci-place-l2p_bank floorplan-l2p_merger synth-l2p_top
 	@$(MAKE) --no-print-directory targets-l2p_top l2p_top_TARGETS_DB=$(OUT)/l2p_top/2_floorplan.odb
 
 # Each partition is finished from the database that its sign-off run
-# judged: the bank from its fix stage, which starts from its ECO stage. A
-# level without an entry here is finished from its route database;
-# LEVEL_ROUTED on the command line overrides both.
-l2p_bank_ROUTED ?= $(OUT)/l2p_bank/5_5_fix.odb
+# judged. The bank is finished from its ECO stage, because on the current
+# RTL its fix stage's incremental route stopped on a scan input without an
+# access point (DRT-1231), and its route of every net then left 39 markers
+# at the clock nets (run bank-20). A level without an entry here is
+# finished from its route database; LEVEL_ROUTED on the command line
+# overrides both.
+l2p_bank_ROUTED ?= $(OUT)/l2p_bank/5_4_eco.odb
 
 # The merger's ECO stage stalled in its detailed route, so its fix stage
 # starts from the route database.

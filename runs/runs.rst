@@ -742,3 +742,23 @@ record of each run that decided something is named in the last column.
      - 23,615 after round 0, 5,526 after round 1 (router)
      - 6,277.5 (global route)
      - map_base_page_rate
+   * - top-30
+     - ``l2p_top``
+     - trial from top-29's tree database and views, 6 threads: the column's region adjustment 1.5 um short of the partitions (no wrapped gcell capacity), global route and its repairs, two bounded rounds of detailed routing
+     - -0.1 (global route)
+     - -0.1 (global route)
+     - +10.2 (global route)
+     - 0
+     - 22,366 after round 0, 5,956 after round 1 (router)
+     - 6,284.1 (global route)
+     - bucket_overlap
+   * - merger-27
+     - ``l2p_merger``
+     - the RTL of commit 6496dea (waiting place, bucket tags, read hold) from synthesis, 6 threads, final stage from the route database, whole sign-off with ``--record`` on commit d7aeeab
+     - -24.9 (sign-off, func SS)
+     - -379.7 (sign-off)
+     - -10.4 at FF, -13.6 at SS (sign-off, 284 endpoints at FF)
+     - 0
+     - 0 (router and sign-off)
+     - 5,255.7 (sign-off)
+     - bucket_overlap

@@ -7,23 +7,25 @@ garbage-collection relocations, and merges the journal back into the DRAM map
 page by page. It is built in ASAP7 for a 900 MHz core clock as a top level
 with four bank partitions and a merger partition.
 
-![Assembled top after two bounded detailed-route rounds, run top-29](runs/pictures/l2p_top_route_page_rate.png)
+![Assembled top after two bounded detailed-route rounds, run top-31](runs/pictures/l2p_top_route_bucket_overlap.png)
 
-The design is not signed off. The bank is: its whole sign-off run ends
-SIGNOFF PASS (runs bank-17 to bank-19, the last from an empty build folder
-on a replaced build machine, commit bfb00ad). The RTL of commit 84a0c4d
-keeps `MAP_BASE` and `CTRL.merge_pause` through a CSR reset alone, so a
-merge and the miss reads stay on the map, and hands each drained page to
-a write tracker so that a staging buffer takes its next page at once. The
-bench's page rate case reads 279 cycles a page against the limit of 282
-(`runs/map_base_page_rate.rst`). The merger was laid out again on that
-RTL (run merger-26): it routes with 0 markers, and setup at SS, hold at
-FF, slew and the clocks stay open, with setup now worst on a group of
-bank 0 row inputs whose registers lie far from their pins. The top was
-laid out on it as well (run top-29): its two bounded detailed-route
-rounds leave 5,526 markers where the logic by the arm is too dense for
-its wiring, and its whole sign-off run lists every miss in
-`signoff/pending`. The figures below name their runs and commits.
+The design is not signed off. The RTL of commit b9dd298 mends the merger's
+page rate at bucket changes and with DRAM read data returned out of order:
+the merger reads the next bucket once the last pass of the current one is
+over, the second page slot's read bursts wait behind the first, and each
+bank offers the bucket of its stopped insert, then of its parked insert,
+first and skips the bucket under merge until its retire. The bench's new
+cases read 272 cycles a page with random pages and reordered read data,
+and 271 a page with the journal full, against 282
+(`runs/bucket_overlap.rst`). Every level was laid out again on that RTL.
+The bank (run bank-20) had to be finished from its ECO stage, because its
+fix stage's route did not come clean, so its whole sign-off run misses
+hold by 3.9 ps and output setup by 7.6 ps and is no longer SIGNOFF PASS
+(bank-19 was, on the RTL before). The merger (run merger-27) routes with 0
+markers, and setup, hold and slew misses shrank to -24.9, -13.6 and 24
+pins. The top (run top-31) leaves 5,380 markers after its two bounded
+detailed-route rounds. Every miss stands in `signoff/pending`, and the
+figures below name their runs and commits.
 
 ## Targets and results
 
@@ -35,21 +37,21 @@ views are typical only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank +3.1 ps (sign-off); merger -37.6 ps (sign-off, 20 endpoints, and output setup -16.6 ps on 54 ports); top -78.7 ps (sign-off, 259 endpoints, on a route with 706 shorts) | bank-17 to bank-19, merger-26, top-29 | 5819cd4 to bfb00ad, 4000412, 5aecad5 |
-| Hold at FF | slack >= 0 | bank +5.8 ps (sign-off); merger -29.8 ps (sign-off, 816 endpoints); top -39.0 ps (sign-off, DRAM read data into the merger, 339 endpoints) | bank-17 to bank-19, merger-26, top-29 | 5819cd4 to bfb00ad, 4000412, 5aecad5 |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | bank met, output setup -7.6 ps on 3 ports (sign-off); merger -24.9 ps (sign-off, 39 endpoints, and output setup -15.4 ps on 7 ports); top -84.7 ps (sign-off, 342 endpoints, on a route with markers) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
+| Hold at FF | slack >= 0 | bank -3.9 ps (sign-off, 13 endpoints); merger -10.4 ps (sign-off, 284 endpoints; -13.6 ps at SS); top -44.5 ps (sign-off, DRAM read data into the merger, 281 endpoints) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
 | Hit latency, every bank | at most 12 cycles | 11 cycles in every bank | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
 | Hit throughput, banks spread | 1,000 per 1,000 cycles | 1,000, also while merging | bank and merger sign-off, bench `+test=workload` | 5ae5869 |
-| Merger page rate, DRAM answering after 4 cycles | about 256 cycles a page, at most 282 | 279.0 over 256 pages in the bench (`page_rate`), 278.9 to 280.9 on seeds 1 to 9; about 284 a page and an update with random updates and the journal full (a longer run outside the bench) | bench `+test=workload`, merger-26 sign-off | 84a0c4d, 4000412 |
-| Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-19, merger-26 | 21af312, 4000412, 4000412 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 50 of 50 in the CI rehearsal (49 of 50 on commit 84a0c4d, before the case `open_row_merge`); bank 29 of 30 and 19 of 20 in its whole sign-off run; merger passes | CI rehearsal, top mutant check, bank-17, merger-26 | 21af312, 84a0c4d, 5819cd4, 4000412 |
+| Merger page rate, DRAM answering after 4 cycles | about 256 cycles a page, at most 282 | 271.9 (`page_rate`, consecutive pages), 272.1 and 272.2 (`spread_pages`, random pages, read bursts in random order or beats interleaved), 271.3 a page and 207.5 an update with the journal full (`journal_full`); within 282 up to 275 cycles of write latency | bench through the sign-off command, merger-27 sign-off | b9dd298, d7aeeab |
+| Line and branch coverage | 90% | pass at every level (top in the CI rehearsal; bank and merger in their sign-off runs) | CI rehearsal, bank-20, merger-27 | see the CI line below, b9dd298, d7aeeab |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 49 of 50 on commit b9dd298, the survivor (bank 1's parked-bucket offer held off) caught by the case `offer_order` since commit d7aeeab; merger passes | top mutant check in a CI run of the work tree, merger-27 | b9dd298, d7aeeab |
 | SLVT share per level | at most 28% | bank 21.6%, merger 5.8% (final databases, `make targets-LEVEL`); top 10.9% on the old RTL | bank-17, merger-26, top-16 | 5819cd4, 4000412, b307b66 |
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.6% | bank-9, merger-26 | 2c6154e, 4000412 |
 | Channels between partitions | at most 10 um | 8.21 um (merger) in the CI floorplan check | CI rehearsal | 73a9e7e |
 | Outline | at most 109,735 um2, 1.15 to 1.25:1 | 362.88 x 302.4 um, 109,734.9 um2, 1.20:1, centre column 40.61 um | top-23 | 73a9e7e |
-| Detailed route | 0 markers | bank 0, merger 0 (router and sign-off); top 5,526 after the route stage's two bounded rounds (router), 706 shorts in the sign-off | bank-17, merger-26, top-29 | 5819cd4, 4000412, 5aecad5 |
-| Power in the workload | no limit set | bank 24.1 mW, merger 21.1 mW (sign-off, estimates on the SRAMs' typical views) | bank-17, merger-26 | 5819cd4, 4000412 |
+| Detailed route | 0 markers | bank 0, merger 0 (router and sign-off); top 5,380 after the route stage's two bounded rounds (router) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
+| Power in the workload | no limit set | bank 24.1 mW on the RTL before, merger 21.8 mW (sign-off, estimates on the SRAMs' typical views) | bank-17, merger-27 | 5819cd4, d7aeeab |
 | Static IR drop | top 2%, partitions 1% | bank and merger pass; top 4.98% VDD and 7.45% VSS (sign-off) | bank-17, merger-26, top-29 | 5819cd4, 4000412, 5aecad5 |
-| Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 26,356, merger 22,260, top 26,068 (68 over the plan's ceiling; the sign-off's size check allows 1.5 times) | bank-16, merger-26, top-29 | 5ae5869, 4000412, 84a0c4d |
+| Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 26,394, merger 22,846, top 26,068 (68 over the plan's ceiling; the sign-off's size check allows 1.5 times) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
 
 ## What is closed and what is open
@@ -69,27 +71,48 @@ Closed:
 - The self-checking top-level testbench. All twelve runs pass, each test
   and directed case starts in a fork of its own, and the bench builds in
   about a minute. The cases `reset_csr_merge` (a CSR reset alone in the
-  middle of a page read, with the map away from 0) and `page_rate` (256
-  pages at most 282 cycles apart) failed on the RTL before the mend and
-  pass on it. The case `open_row_merge` catches the control mutant that
-  survived the top's draw on commit 84a0c4d.
+  middle of a page read, with the map away from 0), `page_rate`,
+  `spread_pages` and `journal_full` failed on the RTL before their mends
+  and pass on it. The cases `open_row_merge` and `offer_order` catch the
+  control mutants that survived the top's draws on commits 84a0c4d and
+  b9dd298.
 - A CSR reset alone keeps `MAP_BASE_LO`, `MAP_BASE_HI` and
   `CTRL.merge_pause`, which only a joint reset clears, so every page read,
   page write and miss read stays on the map (commit edacf40).
-- The merger's page rate: each staging slot hands its drained page to a
-  write tracker and takes the next page at once, a failed write goes to a
-  retry register, and a pass skips other pages' entries by a page hint
-  while two next pages wait. The bench reads 279.0 cycles a page with a
-  DRAM that answers after 4 cycles (commit 84a0c4d).
+- The merger's page rate at bucket changes and with reordered DRAM read
+  data (commits 6496dea, 9dc3d56, b9dd298). The merger reads the next
+  bucket once the last pass of the current one is over and retires the
+  current one from a waiting place, the second slot's read bursts wait for
+  the first slot's last beats, and each bank offers the bucket of its
+  stopped insert, then of its parked insert, first and skips the bucket
+  under merge until its retire. The bench's new cases `spread_pages`
+  (random pages, whole read bursts in random order, and interleaved
+  beats) and `journal_full` (a random stream that keeps the journal full)
+  failed on the RTL before (284.2, 286.5, and 295.0 cycles a page and
+  412.0 an update) and read 272.1, 272.2, 271.3 a page and 207.5 an update
+  now, against 282; `page_rate` reads 271.9. The rates stay within 282
+  while DRAM answers a page write within 275 cycles (283 at 300), and
+  `doc/plan.rst` (Throughput) states them
+  (`runs/bucket_overlap.rst`). The case `offer_order` holds each bank's
+  offer order and catches the control mutant that survived the top's draw
+  on the new bank.
+- The reference model loosens a bucket index in all four banks when a
+  race loosens it in one, which a trace of a failing `backpressure` run
+  showed to be needed (commit 9dc3d56).
+- The top's placement and global route stages stop on a wrapped gcell
+  capacity (GRT-0114), and the centre column's region adjustment stops
+  short of the partitions, which removed the 454 wraps of top-29
+  (commit 0b1fa80).
 - The pending rows name only the items that fail.
 - CI from a clean clone with an empty HOME passes in 473 s (commit
   ce2d3bf; 461 s at 21af312 beside the top's final stage): function checks of every
   level, coverage and mutants at the top, the bank through global
   placement with its checks, the early constraint check of every level,
   and the top's floorplan with its outline check.
-- The bank, signed off (run bank-17): SIGNOFF PASS with setup +3.1 ps
-  at SS and hold +5.8 ps at FF, after the fix stage (`flow/lib/run_fix.tcl`)
-  put its last delay cells on the early paths' own input pins. Its scan
+- The bank on the RTL before commit 6496dea, signed off (run bank-17):
+  SIGNOFF PASS with setup +3.1 ps at SS and hold +5.8 ps at FF, after the
+  fix stage (`flow/lib/run_fix.tcl`) put its last delay cells on the
+  early paths' own input pins. Its scan
   shift simulation (8 chains) and `make targets-l2p_bank` (21.6% SLVT)
   pass on the same database. `make THREADS=8 signoff-l2p_bank` from an
   empty build folder on a new build machine gave SIGNOFF PASS again with
@@ -103,11 +126,9 @@ Closed:
   timing figures to the tenth of a picosecond.
 - A core reset must be sampled low on at least two edges, as a CSR reset
   must (review case R12, bench case `short_reset`).
-- The merger (run merger-26, commit 4000412) to a clean detailed route
-  at its specified 54% (54.6% at floorplan). Its sign-off run passes 24
-  checks, among them routing, DRC, LVS, equivalence, gate-level
-  simulation, IR drop, coverage and mutants, and its clock slew and port
-  register skew items pass.
+- The merger (run merger-27, commit d7aeeab) to a clean detailed route.
+  Its sign-off run passes 24 checks, among them routing, DRC, LVS,
+  equivalence, IR drop, coverage, mutants, clocks and port register skew.
 - The outline is fixed at 109,735 um2 (1.20:1) and held in CI.
 - The flow library in `flow/lib`, the hand-off scripts (`make handoff`),
   the project's own checks and their bad-input cases, as before.
@@ -118,15 +139,23 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   order after reset (`clear_row[3]` inverted) changes nothing at the
   ports, and `xb_rsp_slot` loaded without a response is never used by
   the top (`runs/mutants.rst`).
-- Merger timing (run merger-26, on the RTL with the page hints): setup
-  -37.6 ps at SS on 20 endpoints, a group of bank 0 row inputs whose
-  registers the placer put far from their pins (`load_data[74]`, 28 ps of
-  wire after its input buffer), output setup -16.6 ps on 54 bucket and
-  retire ports from single-output scan flops, hold -29.8 ps at FF on 816
-  endpoints and -33.1 ps at SS on 554 (`bank1_full_valid` and the bank row
-  inputs), and 79 slew pins at SS and 2 at TT. Clock slew and port
-  register skew now pass. The global route's setup floor was set to
-  -30 ps for this run (`flow/l2p_merger/route.tcl`). The cause of the
+- The bank's whole run on the current RTL (run bank-20) misses output
+  setup by 7.6 ps on 3 row data ports and hold by 3.9 ps at FF on 13
+  endpoints (`mg_retire_count[0]`). Its fix stage, which mended such
+  misses in bank-17 to bank-19, added 14 delay cells, and its incremental
+  route stopped on a neighbouring scan input left without an access point
+  (DRT-1231); its route of every net then left 39 markers at the clock
+  nets, and destroying the wires of the nets within 2 um did not avoid
+  the stop. The bank is therefore finished from its ECO stage's database
+  (`Makefile`, `l2p_bank_ROUTED`), and the fix stage's route is the next
+  step.
+- Merger timing (run merger-27): setup -24.9 ps at SS on 39 endpoints
+  (`scan_en` into a ring row clock gate, and bank 0 row inputs in the
+  shift mode), output setup -15.4 ps on 7 bucket ports from single-output
+  scan flops, hold -10.4 ps at FF on 284 endpoints and -13.6 ps at SS on
+  157 (`bank0_full_bucket` and the bank row inputs), and 24 slew pins at
+  SS. The global route's setup floor is -30 ps
+  (`flow/l2p_merger/route.tcl`). The cause of the
   bank input registers' hold is read in `runs/port_leaf_offsets.rst`:
   their budget counts from a register that shares no clock path with
   them, and their leaves spread. Plain buffers at the tree stage met hold
@@ -134,25 +163,37 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   window at the registers; the next step is a minimum input budget for
   the bank row inputs, which in the top are launched by registers, met by
   the top and checked by flat timing.
-- With random updates and the journal full, the merger writes a page, and
-  accepts an update, about every 284 cycles with a 4-cycle DRAM, against
-  the 282 of the bench's bar, and the bench's page rate case stays within
-  282 only while DRAM answers a page write within about 100 cycles
-  (`doc/plan.rst`, Throughput). These were read in runs of 2.8 to 3.7
-  million cycles outside the bench, which a bench run cannot hold.
-- In those runs about 1,000 of 12,000 updates waited more than 30,000
-  cycles for their response (up to 269,313), and the bench's own response
-  check reported each. Each bank offers its full buckets in turn over all
-  64, and nothing brings forward the bucket that has stopped the bank, so
-  the stopped insert waits while other buckets merge and the response
-  queue fills behind it. This reading of the RTL was not proven by a run,
-  and no test of the bench covers it.
+- The `journal_full` case widens the bench's stuck-request check from
+  30,000 to 300,000 cycles while it runs, since the interface sets no
+  bound on an update that waits behind a parked insert; its longest wait
+  was 28,042 cycles. Long runs of millions of cycles outside the bench
+  were not repeated on the new RTL.
+- The gate-level `ordering` run fails from seed 3, which draws both the
+  stimulus and the initial values, on the merger's final netlist and the
+  bank's synthesis and final netlists: `STATUS.flush_busy` reads low right
+  after a flush of a journal that the model counts as holding deltas,
+  while the map check after the flush finds nothing wrong. The RTL bench
+  with random initial values fails the same way on seed 4, and the RTL
+  before commit 6496dea on seeds 25 and 36 of 1 to 40, so the cause
+  predates the change; it was not found (`signoff/pending`).
+- Of the six hand-made mutant patches in
+  `tests/cases/l2p_merger.mutant_*.diff`, two apply to the current RTL.
+  `sweep_not_reset` applied before commit 6496dea and no longer does, and
+  `bank1_finished_early`, `buffer_choice_unheld` and `drop_log_wrong_run`
+  did not apply to the commit before it either (`runs/mutants.rst`
+  records the runs they were written in).
 - The top's own logic synthesizes to 26,068 cells, 68 over the plan's
   ceiling of 26,000 (commit 84a0c4d; 25,912 before the CSR change). The
   sign-off's size check allows 1.5 times the ceiling.
-- The top's detailed route leaves 5,526 markers after two bounded rounds
-  on the current RTL (run top-29, a route trial from a global route that
-  missed its floor by -32.5 ps on a core reset path; top-23: 5,267).
+- The top's detailed route leaves 5,380 markers after two bounded rounds
+  (run top-31, on bank-20's and merger-27's global-route views, from a
+  global route at -17.5 ps; top-29: 5,526). Without the wrapped gcell
+  capacity its global route met setup from top-29's tree database (-0.1
+  ps against -32.5 ps), but two bounded rounds left 5,956 markers (trial
+  top-30), so the wrap did not cause the markers. Top-29's markers per
+  10 um bin put 1,410 in the east arm, whose cells fill 12 to 29% of its
+  area while its horizontal wires take about half of M2's tracks and three
+  quarters of M4's, 1,242 in the west arm and 1,963 in the column.
   Further rounds on top-23's route changed nothing (5,221 after two
   more), padding the crowded bins changed nothing (top-25), padding the
   AO221 family left 4,934 (top-26), and mapping the top's logic without
