@@ -170,5 +170,45 @@ of M2's tracks and three quarters of M4's, 1,242 in the west arm and
 Layout runs
 -----------
 
-Filled in below from the runs of this record: bank-20, merger-27 and
-top-31.
+Merger-27 (commit 6496dea's merger, 6 threads) routed with 0 markers. Its
+whole sign-off run with ``--record`` on commit d7aeeab ended SIGNOFF FAIL
+with 24 checks passed: setup -24.9 ps at SS on 39 endpoints (``scan_en``
+into a ring row clock gate), output setup -15.4 ps on 7 bucket ports, hold
+-10.4 ps at FF and -13.6 ps at SS, 24 slew pins at SS, and the final
+netlist's ``ordering`` run from seed 3 (below). Merger-26 had read setup
+-37.6 ps, hold -29.8 ps and 79 slew pins. Excerpts:
+``runs/excerpts/l2p_merger27_signoff.txt`` and
+``l2p_merger27_worst_paths.txt``.
+
+Bank-20 (commit b9dd298, 8 threads) routed with 0 markers and its ECO
+stage read setup +1.9 ps and hold -6.9 ps. The fix stage added 14 delay
+cells and sized 5 cells, and its incremental route stopped on
+``u_queue.entry[2][36]``'s scan input, which had no access point left
+(DRT-1231). The route of every net that follows in that case left 39
+markers at the clock nets after 50 rounds. A second try that destroyed
+the wires of every net within 2 um of a changed cell (259 nets) stopped
+on the same pin. The bank was then finished from its ECO database, and
+its whole sign-off run with ``--record`` ended SIGNOFF FAIL with 25 checks
+passed: output setup -7.6 ps on 3 row data ports, hold -3.9 ps at FF on 13
+endpoints (``mg_retire_count[0]``), and the ``ordering`` run on both
+netlists from seed 3. A run of the timing and gate-level groups alone
+after the pending rows were written ended OPEN on them.
+
+Top-31 (commit d7aeeab, 6 threads) was placed and routed on bank-20's and
+merger-27's global-route views. Its global route met the -20 ps floor at
+-17.5 ps, and two bounded detailed-route rounds left 22,732 and 5,380
+markers. Its whole sign-off run with ``--record`` on the partitions' final
+views is summarized in ``runs/excerpts/l2p_top31_signoff.txt``.
+
+The ``ordering`` run with seed 3
+--------------------------------
+
+The gate-level checks failed the ``ordering`` run from seed 3 at cycle
+26,170 on the merger's final netlist and on both netlists of the bank and
+of the top (the merger's synthesis netlist passed): ``STATUS.flush_busy`` read low right
+after a flush of a journal that the model counts as holding deltas, and
+the map check after the flush found nothing wrong. The seed draws both the
+stimulus and the initial values. The RTL bench with random initial values
+(``+verilator+rand+reset+2``) fails the same way on seed 4 of 1 to 12, and
+the bench of the RTL before commit 6496dea on seeds 25 and 36 of 1 to 40,
+so the failure predates this work. Its cause was not found.

@@ -762,3 +762,23 @@ record of each run that decided something is named in the last column.
      - 0 (router and sign-off)
      - 5,255.7 (sign-off)
      - bucket_overlap
+   * - bank-20
+     - ``l2p_bank``
+     - the RTL of commit b9dd298 (offer order) from synthesis, 8 threads; the fix stage's incremental route stopped on DRT-1231 and its route of every net left 39 markers (twice, the second time with the nets within 2 um destroyed as well), so the final stage ran from the ECO database; whole sign-off with ``--record``
+     - output setup -7.6 (sign-off, 3 ports), setup met inside
+     - -11.7 (sign-off, output setup)
+     - -3.9 at FF (sign-off, 13 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - 4,377.7 (sign-off)
+     - bucket_overlap
+   * - top-31
+     - ``l2p_top``
+     - the top of commit d7aeeab on bank-20's and merger-27's global-route views, 6 threads: global route at -17.5 ps, two bounded rounds of detailed routing, final stage, whole sign-off with ``--record`` on the partitions' final views
+     - -84.7 (sign-off, on a route with markers)
+     - -10,238.7 (final stage)
+     - -44.5 at FF (sign-off, 281 endpoints)
+     - 0
+     - 22,732 after round 0, 5,380 after round 1 (router)
+     - 6,296.3 (global route)
+     - bucket_overlap

@@ -24,8 +24,10 @@ hold by 3.9 ps and output setup by 7.6 ps and is no longer SIGNOFF PASS
 (bank-19 was, on the RTL before). The merger (run merger-27) routes with 0
 markers, and setup, hold and slew misses shrank to -24.9, -13.6 and 24
 pins. The top (run top-31) leaves 5,380 markers after its two bounded
-detailed-route rounds. Every miss stands in `signoff/pending`, and the
-figures below name their runs and commits.
+detailed-route rounds. Every level's gate-level `ordering` run fails from
+seed 3, as the RTL before this change did on other seeds. Every miss
+stands in `signoff/pending`, and the figures below name their runs and
+commits.
 
 ## Targets and results
 
@@ -48,9 +50,9 @@ views are typical only.
 | Utilization at floorplan | bank 53%, merger 54% | bank 53.1%, merger 54.6% | bank-9, merger-26 | 2c6154e, 4000412 |
 | Channels between partitions | at most 10 um | 8.21 um (merger) in the CI floorplan check | CI rehearsal | 73a9e7e |
 | Outline | at most 109,735 um2, 1.15 to 1.25:1 | 362.88 x 302.4 um, 109,734.9 um2, 1.20:1, centre column 40.61 um | top-23 | 73a9e7e |
-| Detailed route | 0 markers | bank 0, merger 0 (router and sign-off); top 5,380 after the route stage's two bounded rounds (router) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
+| Detailed route | 0 markers | bank 0, merger 0 (router and sign-off); top 5,380 after the route stage's two bounded rounds (router), 666 shorts in the sign-off | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
 | Power in the workload | no limit set | bank 24.1 mW on the RTL before, merger 21.8 mW (sign-off, estimates on the SRAMs' typical views) | bank-17, merger-27 | 5819cd4, d7aeeab |
-| Static IR drop | top 2%, partitions 1% | bank and merger pass; top 4.98% VDD and 7.45% VSS (sign-off) | bank-17, merger-26, top-29 | 5819cd4, 4000412, 5aecad5 |
+| Static IR drop | top 2%, partitions 1% | bank and merger pass; top 5.22% VDD and 7.71% VSS (sign-off) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
 | Cells at synthesis | bank 44,000, merger 38,000, top 26,000 | bank 26,394, merger 22,846, top 26,068 (68 over the plan's ceiling; the sign-off's size check allows 1.5 times) | bank-20, merger-27, top-31 | b9dd298, d7aeeab, d7aeeab |
 | SRAM macros | 4 x `RUNS` + 2 | 14 (`RUNS` = 3) | first synthesis | fef2b13 |
 
@@ -104,8 +106,9 @@ Closed:
   short of the partitions, which removed the 454 wraps of top-29
   (commit 0b1fa80).
 - The pending rows name only the items that fail.
-- CI from a clean clone with an empty HOME passes in 473 s (commit
-  ce2d3bf; 461 s at 21af312 beside the top's final stage): function checks of every
+- CI from a clean clone with an empty HOME passes in 740 s at commit
+  56afd7d, beside two sign-off runs (473 s at ce2d3bf), with the top's
+  mutants 50 of 50: function checks of every
   level, coverage and mutants at the top, the bank through global
   placement with its checks, the early constraint check of every level,
   and the top's floorplan with its outline check.
@@ -201,13 +204,16 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   where the top's timing-critical logic is packed, in the column below the
   arm and at its north end, and in the west arm. Spreading the front end
   by a region of lower density, or splitting its response selection, is
-  the next step. Top-29's whole sign-off run (on merger-26's final
-  views) ends SIGNOFF OPEN with 20 checks passed, and its misses stand in
-  `signoff/pending`:
-  706 routing shorts, 632 DRC markers, 313 LVS shorts, setup -78.7 ps,
-  hold -39.0 ps at FF on the DRAM read data into the merger, port
-  register skew of 108.2 ps on the pass-through registers, slew on the
-  cloned `csr_clk` tree, and IR drop of 4.98% and 7.45%.
+  the next step. Top-31's whole sign-off run (on bank-20's and
+  merger-27's final views) ends SIGNOFF FAIL with 19 checks passed,
+  failing on the gate-level `ordering` run and on the partitions' levels,
+  and open on the rest of its pending rows: 666 routing shorts, 702 DRC
+  markers, 317 LVS shorts, setup -84.7 ps, output setup -58.0 ps on merger
+  scan outputs, hold -44.5 ps at FF on the DRAM read data into the merger
+  (the top was built on the merger's global-route views), port register
+  skew of 93.2 ps on the pass-through registers, 18 slew pins at SS, the
+  merger's LEF from its final database, and IR drop of 5.22% and 7.71%
+  (`runs/excerpts/l2p_top31_signoff.txt`).
 - The top's global route stage counts congestion from the incremental
   route's report file. In top-28 the last incremental route warned that it
   ended with congestion (GRT-0115) while the file listed none, so the
@@ -221,7 +227,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   top-23 the branch to the east banks and the merger crossed the column
   on one 94 um net, which put those pins up to 90 ps late; in top-29 they
   came within 22 ps of the top's registers at SS.
-- The top's IR drop: 4.98% and 7.45% at top-29 (6.12% and 7.32% at top-16), 3.54% and 2.07% on the
+- The top's IR drop: 5.22% and 7.71% at top-31 (6.12% and 7.32% at top-16), 3.54% and 2.07% on the
   top's own cells in the project's spread analysis (`runs/ir_spread.rst`);
   the denser top grid is not adopted. The committed bump feed points
   (`signoff/l2p_top.power.toml`) were written again from the floorplan
@@ -229,8 +235,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   `make check-power-sources-l2p_top` passes against it.
 - Flat timing on top-23 with bank-17 and merger-20 (`runs/excerpts/flat_timing.txt`):
   setup -87.5 ps at SS and hold -32.8 ps at FF inside the front end, the
-  merger boundary at -40.1 ps of setup. Flat timing, the top's scan shift
-  simulation and its targets were not run on top-29 and merger-26.
+  merger boundary at -40.1 ps of setup. Flat timing, the scan shift
+  simulations and the targets were not run on bank-20, merger-27 and
+  top-31.
 - The hand-off views were not rebuilt from the current databases, so the
   integration notes mark their tables as stale.
 - The message model (`model/murphi/messages.m`) still answers a parked
@@ -251,7 +258,7 @@ outline check, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (473 s from a clean clone with an empty HOME, commit ce2d3bf; 461 s at 21af312; 350 s at c37ba54; 924 s at 278490f on a loaded machine) |
+| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (740 s from a clean clone with an empty HOME beside two sign-off runs, commit 56afd7d; 473 s at ce2d3bf; 350 s at c37ba54) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
