@@ -33,7 +33,7 @@ commits.
 
 Figures come from the runs named, on the commit given in the last column
 (short hashes of this repository). Runs are listed in `runs/runs.rst`, and
-this session's runs are described in `runs/map_base_page_rate.rst`. Paths
+the latest runs are described in `runs/bucket_overlap.rst`. Paths
 through the SRAMs, SRAM power and IR drop are estimates, because the SRAM
 views are typical only.
 
@@ -106,9 +106,9 @@ Closed:
   short of the partitions, which removed the 454 wraps of top-29
   (commit 0b1fa80).
 - The pending rows name only the items that fail.
-- CI from a clean clone with an empty HOME passes in 740 s at commit
-  56afd7d, beside two sign-off runs (473 s at ce2d3bf), with the top's
-  mutants 50 of 50: function checks of every
+- CI from a clean clone with an empty HOME passes in 496 s at commit
+  93bb087 (740 s at 56afd7d beside two sign-off runs, with the top's
+  mutants 50 of 50): function checks of every
   level, coverage and mutants at the top, the bank through global
   placement with its checks, the early constraint check of every level,
   and the top's floorplan with its outline check.
@@ -258,7 +258,7 @@ outline check, and the early constraint check of every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (740 s from a clean clone with an empty HOME beside two sign-off runs, commit 56afd7d; 473 s at ce2d3bf; 350 s at c37ba54) |
+| `make ci` | everything CI runs, in about 6 to 16 minutes on 15 cores (496 s from a clean clone with an empty HOME, commit 93bb087; 740 s at 56afd7d beside two sign-off runs; 350 s at c37ba54) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement of `l2p_bank`, `l2p_merger` or `l2p_top`, a database after each stage |
